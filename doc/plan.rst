@@ -1,0 +1,252 @@
+Olearia-DRE implementation plan
+===============================
+
+Olearia-DRE is the Doppler and delay re-rendering engine of a GNSS
+record-and-playback test set. Each of its five bands buffers a recorded stream
+of 4-bit I/Q samples, reads it at a position that a second-order integrator
+moves every sample, interpolates between samples with a fifth-order Farrow
+filter and rotates the carrier by the same delay, so that code and carrier stay
+consistent. The block is one flat level, ``dre``, in IHP SG13G2, with three
+asynchronous clocks, full scan and 15 two-port SRAMs.
+
+What the ports and registers do is given in the interface specification. This
+note covers how the block is built: units,
+pipeline, clocks, floorplan, power grid and scan, with the main sizes derived.
+
+Units
+-----
+
+The band count is the top-level parameter ``NUM_BANDS`` (3 to 5, built with 5).
+Every unit below exists once per band unless it is marked shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``traj_decoder`` (shared)
+     - clk_smp
+     - accepts trajectory words and stages them per band and field
+   * - ``band_integrator``
+     - clk_smp
+     - delay, rate and acceleration, loaded at the epoch
+   * - ``band_tracker``
+     - clk_smp
+     - read position, extended delay, bank addresses, validity, underflow
+   * - ``band_aligner``
+     - clk_smp
+     - captures the three read words and selects the six-sample window
+   * - ``band_farrow``
+     - clk_smp
+     - six constant subfilters in shift-and-add form, Horner evaluation in mu
+   * - ``band_rotator``
+     - clk_smp
+     - phase from delay and ratio, CORDIC, complex multiply, gain, rounding
+   * - ``band_writer``
+     - clk_mem
+     - playback intake, SRAM writes, free-space check
+   * - ``ring_node`` (shared)
+     - clk_ring
+     - register ring node, constants and counts, and their crossings
+   * - ``passthrough`` (shared)
+     - clk_mem
+     - 136-bit capture bus, two register stages
+   * - wrappers
+     -
+     - ``sram_2p_512x32``, ``clock_gate``, ``sync_bits``, ``reset_sync``
+
+``dre_band`` holds one band's units, its three SRAMs, its clock gate and the
+session control between its writer and reader.
+
+Pipeline and latency
+--------------------
+
+An epoch strobe sampled at clk_smp edge E reaches the output register at edge
+E + 22. The requirement allows 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registered at
+     - Cycles
+   * - epoch and staged fields (decoder)
+     - E
+     - 0
+   * - integrator load
+     - E + 1
+     - 1
+   * - step, read position, bank addresses
+     - E + 3
+     - 2
+   * - SRAM read, capture register
+     - E + 5
+     - 2
+   * - window select
+     - E + 6
+     - 1
+   * - subfilters
+     - E + 8
+     - 2
+   * - Horner, five steps in mu
+     - E + 18
+     - 10
+   * - complex multiply, gain, rounding
+     - E + 21
+     - 3
+   * - output register, free clock
+     - E + 22
+     - 1
+
+The phase path runs beside the buffer and the Farrow filter. It takes the
+extended delay at E + 2, forms the 16-bit phase from delay times ratio, and runs
+the CORDIC, so that cosine and sine are registered at E + 18 with the sample
+they belong to. Ratio and gain are carried along the pipeline with their sample,
+so a constant applied at an epoch reaches sample 0 of that epoch and no earlier
+one.
+
+Two one-cycle recurrences set the clock. The integrator adds an 84-bit delay and
+a 65-bit rate every sample, and is split into two carry stages with a registered
+carry and realigned outputs, which keeps it exact. The tracker closes the read
+position on itself every sample and drives the three macros' address registers.
+
+Buffer and crossings
+--------------------
+
+Each band writes its stream into three interleaved 512 x 32 SRAMs, 1536 words or
+6144 samples. Word w lies in bank ``w mod 3`` at address ``(w div 3) mod 512``.
+Writer and reader count words modulo 3072 (twice the buffer) and samples modulo
+12,288, so the mapping agrees across every wrap.
+
+- The written count crosses from clk_mem to clk_smp, and the reader's published
+  tail from clk_smp to clk_mem, each in a cyclic Gray code of 3072 states
+  (``bin2gray(v + 512)``) through two-flop synchronisers.
+- The writer publishes a count one clk_mem cycle after writing the word.
+- The reader keeps its lead over the written count as a wide signed number, so a
+  pause of any length stays an underflow.
+- The writer keeps 32 words behind the published tail. The reader treats a word
+  more than 24 words behind its own published tail as overwritten, which leaves
+  8 words for the crossing's round trip. An epoch jump back of up to 96 samples
+  therefore still finds its data.
+
+The two SRAM ports never meet on one address: a bank reads only a published word
+that the window needs, and the writer never writes within the guard.
+
+Constants cross from clk_ring to clk_smp and clk_mem, and the counts from clk_smp
+to clk_ring, through toggle handshakes with held data. The ring reset reaches the
+constants' copies in the other domains as a synchronous clear, after a two-flop
+synchroniser in each, so it never clears a register asynchronously to the clock
+that the register runs on.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Setup / hold uncertainty (ns)
+     - Serves
+   * - clk_smp
+     - 7.820
+     - 0.23 / 0.05
+     - SRAM reads, datapath, outputs, trajectory
+   * - clk_mem
+     - 10.000
+     - 0.30 / 0.05
+     - playback, SRAM writes, pass-through
+   * - clk_ring
+     - 40.000
+     - 0.30 / 0.05
+     - register ring
+
+The requirements give no setup uncertainty for clk_ring, so clk_mem's is used.
+Mode ``func`` holds ``scan_mode`` and ``scan_en`` at 0. Mode ``shift`` holds
+``scan_mode`` at 1, runs all three clocks at 40.000 ns and times ``scan_en`` as
+an input, so shift and capture paths are both checked. Every input is driven by
+``sg13g2_buf_4`` and every output loaded with 20 fF, our own figures since the
+requirements give none.
+
+Every crossing is bounded by the shorter of its two periods, with its hold check
+cut, because a Gray count from clk_smp can change every 7.82 ns.
+
+Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) stop a disabled
+band's datapath and the ring's register banks. A band's output registers, its
+SRAM read enables and its session control run on the free clock. SRAM clocks are
+not gated.
+
+Floorplan
+---------
+
+Starting utilization is the scan netlist's cell area plus the macros, over the
+core. The estimate below takes 2.0 mm2 of scan-netlist cells. The outline is
+fixed at RTL freeze from the measured area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - macros
+     - 15 x 685.49 x 219.77 um
+     - 2.26 mm2
+   * - placed area
+     - 2.0 + 2.26
+     - 4.26 mm2
+   * - core at 65%
+     - 4.26 / 0.65
+     - 6.55 mm2, 2862 x 2290 um
+   * - die
+     - core plus 25 um east and west, 20 um north and south
+     - 2912 x 2330 um, 6.78 mm2, 1.25:1
+   * - band row
+     - 2290 / 5
+     - 458 um: 219.8 um macros plus a 238 um logic strip
+   * - macro field
+     - 3 x 685.5 + 2 x 60
+     - 2177 um
+   * - west and east zones
+     - 2862 - 2177
+     - 250 um west, 435 um east
+
+- Each band is a horizontal row, band 0 at the top. Its three macros sit side by
+  side at the bottom of the row, mirrored about x so that their pins face up into
+  the band's own logic strip.
+- The two 60 um channels between macro columns carry the playback streams of the
+  lower bands down from the North edge and hold only their repeaters.
+- The west zone holds the trajectory decoder, the ring node, the integrators at
+  their band's row, clock and reset entry, and the pass-through corridor, whose
+  pins sit at the west ends of the North and South edges.
+- The east zone holds the rotators and output registers, with each band's
+  ``dac`` pins at its own row.
+- In a strip, the capture registers sit under each macro's data pins, the address
+  registers under its address pins, the tracker and aligner in the middle and the
+  Farrow filter toward the east.
+
+A scan-netlist cell area above about 2.15 mm2 would push the die past 7 mm2. We
+reduce area in the RTL first and then ``NUM_BANDS``.
+
+Power grid
+----------
+
+- Metal1 rails under every row.
+- Metal5 horizontal straps over the whole core and across the SRAMs' Metal4
+  ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
+- TopMetal1 vertical straps, which are the block's supply pins.
+
+TopMetal2 belongs to the chip grid, and no signal or supply of this block uses
+it. Static IR drop is held to 3% on each rail, measured from our TopMetal1 pins
+where an assumed chip TopMetal2 grid crosses them. The block is one level, so
+the whole 3% is its own.
+
+Scan
+----
+
+Full scan with ``sg13g2_sdfrbp_1``, 16 chains split between the domains by flop
+count (about 13 on clk_smp, 2 on clk_mem and 1 on clk_ring). No chain crosses a
+clock, so no lockup latches are needed, and no chain ends on a synchroniser's
+first stage. Flops are swapped after the floorplan and stitched by location after
+global placement. ``reset_sync`` is bypassed by ``scan_mode``.

@@ -1,0 +1,1 @@
+from .dre_model import *  # noqa: F401,F403
