@@ -467,11 +467,21 @@ Reset of one domain alone
        clk_mem return to the reset values through a synchronised clear, within
        6 cycles of their clock, so every session ends.
 
-An input port accepts no transfer while the logic behind it is in reset, and a
-transfer in the first cycle after the reset is released behaves as in normal
-operation: ``traj_ready`` is high once the released reset has passed the
-block's synchroniser, two clk_smp cycles after release, and a word offered
-then is accepted.
+A domain's reset ends when its synchroniser releases it, just after the second
+edge of its clock after the port rises. An input port accepts no transfer while
+the logic behind it is in reset, and a transfer in the first cycle after the
+reset ends, sampled at the third edge, behaves as in normal operation:
+
+- ``traj_ready`` is high from the second clk_smp edge after ``rst_smp_n``
+  rises, and a word offered at the third edge is accepted.
+- The ring node takes ring words from the third clk_ring edge after
+  ``rst_ring_n`` rises, and the first valid word from then on is a command.
+- ``pt_out`` is zero until ``pt_in`` sampled at the third clk_mem edge after
+  ``rst_mem_n`` rises reaches it, two edges later.
+- ``pb_ready`` stays low until the new session runs.
+
+With ``scan_mode`` at 1 the synchronisers are bypassed and each reset ends as
+its port rises.
 
 Register ring
 -------------

@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and again later on a second reading of the plan.
+Each finding below was shown with a failing case. The fix went into the plan
+and the interface specification before the RTL was written, and the last column
+names the bench run (``+test=NAME``) or the flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1. Window at s-2..s+3 with mu = frac(d): a delay of 10.25 rendered 9.75,
+       and code and carrier parted by 2 frac(d).
+     - serious
+     - read point t = t0 + n - d, window m-2..m+3 with m = floor(t) and
+       mu = frac(-d)
+     - ``delaywrap`` (delay ramp through many fractions, outputs and phase
+       against the model), ``workload``
+   * - R2. Power-of-two counts wrapped off the bank mapping, so reads came
+       1,024 words off with ``dac_valid`` high.
+     - serious
+     - words modulo 3072 and samples modulo 12,288 on both sides, cyclic Gray
+       code of 3072 states
+     - ``wraps`` (over 3072 words, twice, checked across each wrap)
+   * - R3. The carrier phase stepped by frac(2^20 x ratio) when the delay wrapped
+       (0.32 cycle at L1).
+     - serious
+     - ratio 8.24, delay extended by a 4-bit wrap count, so 2^24 x ratio is an
+       integer
+     - ``delaywrap`` (up, down and by an epoch load)
+   * - R4. A disabled band kept ``dac_valid`` high and its SRAMs reading, and
+       put out 22 stale samples on re-enable.
+     - serious
+     - output registers, read enables and session control on the free clock;
+       valid only from the new session's first epoch
+     - ``disable``
+   * - R5. A one-cycle ``rst_smp_n`` restarted the reader against the writer's
+       old count.
+     - serious
+     - session handshake; each side clears its counts and holds its peer
+       synchronisers clear until both confirm zero
+     - ``resets`` (each reset alone, one cycle and long, a transfer in the
+       first cycle after)
+   * - R6. A ring-only reset after an even number of transfers started no
+       transfer, so the bands kept old constants.
+     - serious
+     - the ring reset clears the constants' copies and handshake state in
+       clk_smp and clk_mem through a synchronised clear
+     - ``resets`` (ring reset after an even and an odd number of writes, and
+       during a transfer)
+   * - R7. The spare bank read the word under write at the head of the buffer.
+     - serious
+     - a bank reads only a published word that its window needs
+     - ``underflow`` (start right behind the writer, refill after running dry)
+   * - R8. A backward jump just past the guard read a word being overwritten.
+     - serious
+     - the reader takes a word more than 24 words behind its published tail as
+       overwritten and calls it an underflow
+     - ``jumps`` (back by 23, 24, 25 and 33 words)
+   * - R9. Acceleration took the rate past one sample per sample inside an
+       epoch.
+     - serious
+     - the rate saturates at every sample and each saturation is counted
+     - ``saturation`` (both limits)
+   * - R10. The 3% IR limit was not split between block and chip.
+     - serious
+     - not adopted: the block is one level and owns the 3%; the drop is
+       measured from the block's TopMetal1 pins at assumed chip feed points,
+       and the integration notes give both
+     - sign-off ``ir`` with the stated sources
+   * - R11. With 2.0 mm2 taken before scan, the die would reach 7.2 mm2.
+     - minor
+     - 2.0 mm2 is the scan netlist's; above 2.15 mm2 the RTL shrinks first
+     - area of the scan netlist, recorded in runs/
+   * - R12. A_CLK tapped like B_CLK arrives only 0.55 ns early, costing about
+       660 hold buffers.
+     - minor
+     - own A_CLK tap higher on the clk_mem trunk, targets in the skew schedule
+     - skew-schedule report after the first tree
+   * - R13. A tail changing every 7.82 ns, bounded at 10 ns, can be sampled out
+       of order.
+     - minor
+     - every crossing bounded by the shorter of its two periods
+     - sign-off ``constrained`` and ``slack`` with the SDC's bounds
+   * - R14. Equal 20 um margins gave a 1.2455:1 die.
+     - minor
+     - 25 um east and west, 20 um north and south
+     - floorplan check script
+   * - R15. The phase reached the complex multiply one cycle early.
+     - minor
+     - phase path delayed to meet its own sample
+     - ``delaywrap`` (delay step with code and phase steps on the same sample)
+   * - R16. A ratio written as two ring words could apply half old at an epoch
+       between them.
+     - minor
+     - LO halves are held until the HI write commits both; constants apply at
+       the epoch after they arrive
+     - ``ring`` (epoch between RATIO_LO and RATIO_HI)
+   * - R17. Jumps of any size aliased the narrow counts.
+     - minor
+     - a jump of 2,048 samples or more is a counted trajectory error and
+       restarts the session
+     - ``jumps``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1. In a pause longer than the buffer the reader's tail passed the
+       written count, the fill read 3071 and the needed word aliased onto the
+       oldest word of a full buffer, so stale samples came out valid.
+     - serious
+     - the reader keeps its lead over the written count as a wide signed
+       number, and never publishes a tail beyond the written count it has seen
+     - ``underflow`` (pause longer than 48 us, then resume)
+   * - S2. Each band set t0 from its own delay, so two bands loaded with 1000.0
+       and 1003.0 played the same sample in the same cycle.
+     - serious
+     - t(0) = 2 + REF - d(0) with REF a shared ring register; a window before
+       stream sample 0 is invalid and not counted
+     - ``ring`` (delays 1000.0, 1003.0 and 1000.9 with REF 1000)
+   * - S3. ``rst_ring_n`` cleared the band enables in clk_smp and clk_mem
+       asynchronously to those clocks, so session control and clock gates
+       could take a partial change.
+     - serious
+     - the ring reset reaches those copies only as a synchronous clear after
+       a two-flop synchroniser in each domain
+     - ``resets`` (ring reset alone mid-traffic); sign-off ``crossings``
+   * - S4. After ``rst_smp_n`` alone the band's enable copy returned to its
+       default while the ring register still read enabled, depending on the
+       parity of the ring's toggle.
+     - serious
+     - the constants' copies and their handshake ends are reset from the ring
+       reset only
+     - ``resets`` (each local reset after an even and an odd number of ring
+       writes)
+   * - S5. The rotator's sign was open, and the natural reading rotated by
+       exp(+j 2 pi phase), inverting the carrier Doppler.
+     - serious
+     - the rotator multiplies by exp(-j 2 pi p)
+     - ``doppler`` (against a delayed carrier computed apart from the model)
