@@ -22,27 +22,81 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_smp", "period_ns": 7.82, "target_ns": 7.82},
-    {"port": "clk_mem", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "clk_ring", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_smp",
+      "period_ns": 7.82,
+      "target_ns": 7.82
+    },
+    {
+      "port": "clk_mem",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_smp_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_smp_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_mem_n", "active": "low", "sync": false},
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_mem_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dre_tb",
-    "files": ["tb/dre_tb.sv"],
+    "files": [
+      "tb/dre_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=smoke"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=resets",
+      "+test=disable",
+      "+test=jumps",
+      "+test=wraps",
+      "+test=delaywrap",
+      "+test=saturation",
+      "+test=underflow",
+      "+test=ring",
+      "+test=doppler",
+      "+test=testmode"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/dre_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_samples_per_clock", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

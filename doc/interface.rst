@@ -6,7 +6,7 @@ playback stream, reads it at a position that moves with a programmed delay, rate
 and acceleration, interpolates between samples and rotates the carrier by the
 same delay. This document gives what is seen at the ports and in the registers,
 with the numbers that a testbench needs. ``B`` is the parameter ``NUM_BANDS``
-(3 to 5, built with 5).
+(3 to 5, built with 3 after trial synthesis).
 
 Clocks and resets
 -----------------
@@ -523,7 +523,7 @@ nodes pass unchanged.
      - IDENT
      - R
      - 0xDE00 + B
-     - identification, 0xDE05 as built
+     - identification, 0xDE03 as built
    * - 0x01
      - REF_LO
      - RW

@@ -2,7 +2,7 @@ Olearia-DRE implementation plan
 ===============================
 
 Olearia-DRE is the Doppler and delay re-rendering engine of a GNSS
-record-and-playback test set. Each of its five bands buffers a recorded stream
+record-and-playback test set. Each of its bands buffers a recorded stream
 of 4-bit I/Q samples, reads it at a position that a second-order integrator
 moves every sample, interpolates between samples with a fifth-order Farrow
 filter and rotates the carrier by the same delay, so that code and carrier stay
@@ -16,7 +16,7 @@ pipeline, clocks, floorplan, power grid and scan, with the main sizes derived.
 Units
 -----
 
-The band count is the top-level parameter ``NUM_BANDS`` (3 to 5, built with 5).
+The band count is the top-level parameter ``NUM_BANDS`` (3 to 5). Trial synthesis set it to 3, as the floorplan section derives.
 Every unit below exists once per band unless it is marked shared.
 
 .. list-table::

@@ -2,7 +2,7 @@ from dataclasses import dataclass
 
 
 # build parameter
-NUM_BANDS = 5
+NUM_BANDS = 3
 
 # trajectory fields
 FIELD_BITS = 52

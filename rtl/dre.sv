@@ -1,6 +1,6 @@
 // Doppler and delay re-rendering engine for up to five recorded bands.
 module dre #(
-  parameter int NUM_BANDS = 5
+  parameter int NUM_BANDS = 3
 ) (
   input  logic                    clk_smp,
   input  logic                    clk_mem,
