@@ -181,8 +181,14 @@ Floorplan
 ---------
 
 Starting utilization is the scan netlist's cell area plus the macros, over the
-core. The estimate below takes 2.0 mm2 of scan-netlist cells. The outline is
-fixed at RTL freeze from the measured area.
+core. Registers are counted at the size of their scan twin (``sg13g2_sdfrbp_1``,
+68.9 um2 against 52.6 um2 for ``sg13g2_dfrbp_1``), since the swap follows the
+floorplan. The floorplan script derives the outline from the synthesized netlist
+in this way, and the outline is fixed at RTL freeze.
+
+Five bands gave 3.28 mm2 of scan-netlist cells, which needs an 8.8 mm2 die, so
+the block is built with three. The figures below are from that netlist (run 02
+in ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -190,44 +196,51 @@ fixed at RTL freeze from the measured area.
    * - Item
      - Derivation
      - Value
+   * - scan-netlist cells
+     - measured
+     - 1.957 mm2
    * - macros
-     - 15 x 685.49 x 219.77 um
-     - 2.26 mm2
-   * - placed area
-     - 2.0 + 2.26
-     - 4.26 mm2
+     - 9 x 685.49 x 219.77 um
+     - 1.356 mm2
    * - core at 65%
-     - 4.26 / 0.65
-     - 6.55 mm2, 2862 x 2290 um
-   * - die
-     - core plus 25 um east and west, 20 um north and south
-     - 2912 x 2330 um, 6.78 mm2, 1.25:1
+     - 3.313 / 0.65
+     - 5.10 mm2, 2525.76 x 2018.52 um
    * - band row
-     - 2290 / 5
-     - 458 um: 219.8 um macros plus a 238 um logic strip
+     - core height / 3, in whole cell rows
+     - 672.84 um: 219.77 um of SRAMs and a 453 um logic strip
    * - macro field
-     - 3 x 685.5 + 2 x 60
-     - 2177 um
+     - 3 x 685.49 + 2 x 60, on the site grid
+     - 2176.5 um
    * - west and east zones
-     - 2862 - 2177
-     - 250 um west, 435 um east
+     - 2525.76 - 2176.5
+     - 250 um west, 99 um east
+   * - die
+     - core plus 24.96 um east and west, 18.90 um north and south
+     - 2575.68 x 2056.32 um, 5.30 mm2, 1.25:1
+
+The margins are the plan's 25 um and 20 um rounded down to the site and row
+grid, which keeps the aspect at 1.25. With three bands the die stays under
+7 mm2 up to about 3.0 mm2 of scan-netlist cells, which leaves room for the
+clock tree, repair and hold buffers. Five bands would need 35% less area than
+the specified arithmetic allows.
 
 - Each band is a horizontal row, band 0 at the top. Its three macros sit side by
-  side at the bottom of the row, mirrored about x so that their pins face up into
-  the band's own logic strip.
-- The two 60 um channels between macro columns carry the playback streams of the
-  lower bands down from the North edge and hold only their repeaters.
-- The west zone holds the trajectory decoder, the ring node, the integrators at
-  their band's row, clock and reset entry, and the pass-through corridor, whose
-  pins sit at the west ends of the North and South edges.
-- The east zone holds the rotators and output registers, with each band's
-  ``dac`` pins at its own row.
-- In a strip, the capture registers sit under each macro's data pins, the address
-  registers under its address pins, the tracker and aligner in the middle and the
-  Farrow filter toward the east.
+  side at the bottom of the row, mirrored about x so that their pins, all on the
+  bottom edge of the macro, face up into the band's own logic strip.
+- Hard keep-outs of 40 um above each macro leave room for its pin escapes, with
+  20 um below and 10 um at the sides. The 60 um channels between macro columns
+  carry soft keep-outs, so that only repair buffers land there, and carry the
+  playback streams of the lower bands down from the North edge.
+- The west zone holds the shared logic: trajectory decoder, ring node, clock and
+  reset entry, and the pass-through corridor, whose pins sit at the west ends of
+  the North and South edges.
+- Each band's ``dac`` pins sit on the East edge at its own row, and its
+  playback pins on the North edge above its macro columns.
 
-A scan-netlist cell area above about 2.15 mm2 would push the die past 7 mm2. We
-reduce area in the RTL first and then ``NUM_BANDS``.
+The band strips are too narrow for a band's datapath beside its macros to be
+held inside them: holding each band's cells to its row cost 2 to 3 ns of placed
+WNS. The rows are therefore set by the macros and pins, and placement is free to
+spill a band's logic into the strip above or the east zone.
 
 Power grid
 ----------
