@@ -63,87 +63,157 @@ module band_rotator (
     phase <= phase_sum[55:40];
   end
 
-  // PHASE DELAY (c=5..10)
-  logic [15:0] phase_pipe [6];
+  // CORDIC START TABLE
+  // x and y after iterations 0 to 6, by the directions of iterations 1 to 6
+  function automatic logic [64*30-1:0] start_table();
+    logic [6:0]         directions;
+    logic signed [14:0] x;
+    logic signed [14:0] y;
+    logic signed [14:0] shifted_x;
+    logic signed [14:0] shifted_y;
+    for (int index = 0; index < 64; index++) begin
+      directions = {index[5:0], 1'b1};
+      x = 15'sd9949;
+      y = 15'sd0;
+      for (int iteration = 0; iteration < 7; iteration++) begin
+        shifted_x = x >>> iteration;
+        shifted_y = y >>> iteration;
+        if (directions[iteration]) begin
+          x = x - shifted_y;
+          y = y + shifted_x;
+        end else begin
+          x = x + shifted_y;
+          y = y - shifted_x;
+        end
+      end
+      start_table[30 * index +: 30] = {x, y};
+    end
+  endfunction
+
+  localparam logic [64*30-1:0] START_TABLE = start_table();
+
+  // CORDIC ANGLE (c=5..16)
+  // One iteration a stage. The angle alone sets the directions, so it runs ahead, and its
+  // first six directions select x and y from the start table at c=10. After k iterations
+  // the angle fits in 20-k bits for all 2^14 start angles.
+
+  // Iterations 0 and 1 (c=5)
+  // z0 is never negative, and z1 >= 0 exactly when p[13] is set.
+  logic signed [18:0] angle_first;
+  logic               direction_first;
+  logic signed [17:0] angle_second;
+
+  assign angle_first = $signed({1'b0, phase[13:0], 4'd0}) - arctangent(0);
+  assign direction_first = phase[13];
 
   always_ff @(posedge clk) begin
-    phase_pipe[0] <= phase;
-    for (int stage = 1; stage < 6; stage++) begin
-      phase_pipe[stage] <= phase_pipe[stage - 1];
+    if (direction_first) begin
+      angle_second <= 18'(angle_first - arctangent(1));
+    end else begin
+      angle_second <= 18'(angle_first + arctangent(1));
     end
   end
 
-  // CORDIC (c=11..17)
-  // Two iterations per stage
-  logic signed [14:0] stage_x [7];
-  logic signed [14:0] stage_y [7];
-  logic signed [18:0] stage_z [7];
-  logic [1:0]         stage_quadrant [7];
-  logic signed [14:0] cordic_x [7];
-  logic signed [14:0] cordic_y [7];
-  logic signed [18:0] cordic_z [7];
-  logic [1:0]         cordic_quadrant [7];
+  // Iterations 2 to 11 (c=6..15)
+  for (genvar iteration = 2; iteration < 12; iteration++) begin : gen_angle
+    localparam int WIDTH = 20 - iteration;
 
-  for (genvar stage = 0; stage < 7; stage++) begin : gen_cordic
+    logic signed [WIDTH-1:0] current;
+    logic                    direction;
+    logic signed [WIDTH-2:0] angle;
 
-    localparam int FIRST = 2 * stage;
-    localparam int SECOND = 2 * stage + 1;
-
-    // Stage inputs
-    if (stage == 0) begin : gen_start
-      // x0 = 9949, y0 = 0, z0 = p[13:0] x 2^4
-      assign stage_x[stage] = 15'sd9949;
-      assign stage_y[stage] = 15'sd0;
-      assign stage_z[stage] = $signed({1'b0, phase_pipe[5][13:0], 4'd0});
-      assign stage_quadrant[stage] = phase_pipe[5][15:14];
+    if (iteration == 2) begin : gen_start
+      assign current = angle_second;
     end else begin : gen_chain
-      assign stage_x[stage] = cordic_x[stage - 1];
-      assign stage_y[stage] = cordic_y[stage - 1];
-      assign stage_z[stage] = cordic_z[stage - 1];
-      assign stage_quadrant[stage] = cordic_quadrant[stage - 1];
+      assign current = gen_angle[iteration - 1].angle;
     end
 
-    // First iteration
-    logic signed [14:0] middle_x;
-    logic signed [14:0] middle_y;
-    logic signed [18:0] middle_z;
-
-    always_comb begin
-      if (stage_z[stage] >= 0) begin
-        middle_x = stage_x[stage] - (stage_y[stage] >>> FIRST);
-        middle_y = stage_y[stage] + (stage_x[stage] >>> FIRST);
-        middle_z = stage_z[stage] - arctangent(FIRST);
-      end else begin
-        middle_x = stage_x[stage] + (stage_y[stage] >>> FIRST);
-        middle_y = stage_y[stage] - (stage_x[stage] >>> FIRST);
-        middle_z = stage_z[stage] + arctangent(FIRST);
-      end
-    end
-
-    // Second iteration
-    logic signed [14:0] next_x;
-    logic signed [14:0] next_y;
-    logic signed [18:0] next_z;
-
-    always_comb begin
-      if (middle_z >= 0) begin
-        next_x = middle_x - (middle_y >>> SECOND);
-        next_y = middle_y + (middle_x >>> SECOND);
-        next_z = middle_z - arctangent(SECOND);
-      end else begin
-        next_x = middle_x + (middle_y >>> SECOND);
-        next_y = middle_y - (middle_x >>> SECOND);
-        next_z = middle_z + arctangent(SECOND);
-      end
-    end
+    assign direction = current >= 0;
 
     always_ff @(posedge clk) begin
-      cordic_x[stage] <= next_x;
-      cordic_y[stage] <= next_y;
-      cordic_z[stage] <= next_z;
-      cordic_quadrant[stage] <= stage_quadrant[stage];
+      if (direction) begin
+        angle <= (WIDTH-1)'(current - arctangent(iteration));
+      end else begin
+        angle <= (WIDTH-1)'(current + arctangent(iteration));
+      end
     end
+  end
 
+  // Iteration 12 (c=16)
+  // The last iteration only needs the sign of z13.
+  logic              direction_twelve;
+  logic signed [6:0] angle_last;
+  logic              direction_last;
+
+  assign direction_twelve = gen_angle[11].angle >= 0;
+  assign angle_last = direction_twelve ? 7'(gen_angle[11].angle - arctangent(12)) : 7'(gen_angle[11].angle + arctangent(12));
+
+  always_ff @(posedge clk) begin
+    direction_last <= angle_last >= 0;
+  end
+
+  // EARLY DIRECTIONS (c=5..9)
+  // Directions 1 to count
+  for (genvar count = 1; count < 6; count++) begin : gen_early
+    logic [count-1:0] directions;
+
+    if (count == 1) begin : gen_first
+      always_ff @(posedge clk) begin
+        directions <= direction_first;
+      end
+    end else begin : gen_more
+      always_ff @(posedge clk) begin
+        directions <= {gen_angle[count].direction, gen_early[count - 1].directions};
+      end
+    end
+  end
+
+  // QUADRANT DELAY (c=5..17)
+  logic [1:0] quadrant_pipe [13];
+
+  always_ff @(posedge clk) begin
+    quadrant_pipe[0] <= phase[15:14];
+    for (int stage = 1; stage < 13; stage++) begin
+      quadrant_pipe[stage] <= quadrant_pipe[stage - 1];
+    end
+  end
+
+  // CORDIC ROTATION (c=10..17)
+  // Index k holds x and y after k iterations
+  logic [5:0]         start_index;
+  logic signed [14:0] rotation_x [7:14];
+  logic signed [14:0] rotation_y [7:14];
+  logic               rotation_direction [7:13];
+
+  assign start_index = {gen_angle[6].direction, gen_early[5].directions};
+
+  always_ff @(posedge clk) begin
+    {rotation_x[7], rotation_y[7]} <= START_TABLE[30 * start_index +: 30];
+  end
+
+  for (genvar iteration = 7; iteration < 12; iteration++) begin : gen_direction
+    assign rotation_direction[iteration] = gen_angle[iteration].direction;
+  end
+
+  assign rotation_direction[12] = direction_twelve;
+  assign rotation_direction[13] = direction_last;
+
+  for (genvar iteration = 7; iteration < 14; iteration++) begin : gen_rotation
+    logic signed [14:0] shifted_x;
+    logic signed [14:0] shifted_y;
+
+    assign shifted_x = rotation_x[iteration] >>> iteration;
+    assign shifted_y = rotation_y[iteration] >>> iteration;
+
+    always_ff @(posedge clk) begin
+      if (rotation_direction[iteration]) begin
+        rotation_x[iteration + 1] <= rotation_x[iteration] - shifted_y;
+        rotation_y[iteration + 1] <= rotation_y[iteration] + shifted_x;
+      end else begin
+        rotation_x[iteration + 1] <= rotation_x[iteration] + shifted_y;
+        rotation_y[iteration + 1] <= rotation_y[iteration] - shifted_x;
+      end
+    end
   end
 
   // QUADRANT UNFOLD (c=18)
@@ -152,11 +222,11 @@ module band_rotator (
   logic signed [14:0] cosine;
   logic signed [14:0] sine;
 
-  assign final_x = cordic_x[6];
-  assign final_y = cordic_y[6];
+  assign final_x = rotation_x[14];
+  assign final_y = rotation_y[14];
 
   always_ff @(posedge clk) begin
-    case (cordic_quadrant[6])
+    case (quadrant_pipe[12])
       2'd0: begin
         cosine <= final_x;
         sine <= final_y;

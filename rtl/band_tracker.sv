@@ -61,6 +61,34 @@ module band_tracker (
     end
   endfunction
 
+  // |later - earlier| >= 2048 samples, both 20.32 with the difference modulo 2^20 samples.
+  // The top nine bits of the difference are compared beside the borrow out of the 43 bits
+  // below, which comes from two short compares, so no carry runs across the whole word.
+  function automatic logic far_apart(input logic [51:0] later, input logic [51:0] earlier);
+    logic [8:0] later_top;
+    logic [8:0] earlier_top;
+    logic       borrow;
+    logic       low_equal;
+    logic       top_equal;
+    logic       top_above;                 // top difference 1
+    logic       top_below;                 // top difference -1
+
+    later_top = later[51:43];
+    earlier_top = earlier[51:43];
+    borrow = (later[42:21] < earlier[42:21]) || ((later[42:21] == earlier[42:21]) && (later[20:0] < earlier[20:0]));
+    low_equal = later[42:0] == earlier[42:0];
+
+    top_equal = later_top == earlier_top;
+    top_above = later_top == earlier_top + 9'd1;
+    top_below = later_top + 9'd1 == earlier_top;
+
+    if (borrow) begin
+      far_apart = !(top_equal || top_above);
+    end else begin
+      far_apart = !(top_equal || (top_below && !low_equal));
+    end
+  endfunction
+
   // SAMPLE FLAGS
   logic first_seen;
   logic first_now;
@@ -181,19 +209,16 @@ module band_tracker (
   end
 
   // TRAJECTORY CHECKS
-  // |x| >= 2048 from floor and fraction
-  logic signed [19:0] delta_floor;
-  logic               jump_error;
-  logic signed [19:0] ref_floor;
-  logic               ref_error;
+  logic jump_error;
+  logic ref_error;
 
-  assign delta_floor = delay_integer - prev_integer - 20'(delay_fraction < prev_fraction);
-  assign jump_error = (delta_floor >= 20'sd2048) || (delta_floor < -20'sd2048)
-                      || ((delta_floor == -20'sd2048) && (delay_fraction == prev_fraction));
+  assign jump_error = far_apart(delay, delay_ext[51:0]);
+  assign ref_error = far_apart({ref_1, 32'd0}, delay);
 
-  assign ref_floor = ref_1 - delay_integer - 20'(fraction_nonzero);
-  assign ref_error = (ref_floor >= 20'sd2048) || (ref_floor < -20'sd2048)
-                     || ((ref_floor == -20'sd2048) && !fraction_nonzero);
+  // The checks read the whole delay words, which leaves these integer bits unused.
+  logic unused_integer_bits;
+
+  assign unused_integer_bits = ^{delay_integer[17:13], prev_integer[17:13]};
 
   // JUMP DECOMPOSITION
   // jump = 12 q + u with 0 <= u < 12 and q modulo 512. With jump = 4 y + r and
