@@ -2,7 +2,7 @@
 
 module dre_tb;
 
-  localparam int NUM_BANDS = 5;
+  localparam int NUM_BANDS = 3;
   localparam int SCRIPT_DEPTH = 8192;
   localparam int GOLDEN_DEPTH = 1 << 18;
   localparam int SOURCE_WORDS = 4096;
@@ -27,6 +27,8 @@ module dre_tb;
   localparam logic [7:0] OP_SPIN   = 8'h0B;
   localparam logic [7:0] OP_MARK   = 8'h0C;
   localparam logic [7:0] OP_MODE   = 8'h0D;
+  localparam logic [7:0] OP_LIVE   = 8'h0E;
+  localparam logic [7:0] OP_ROOM   = 8'h0F;
 
   // stream driver modes
   localparam int STREAM_STOP = 0;
@@ -170,6 +172,11 @@ module dre_tb;
   logic [135:0] pt_sampled [4];
   logic [63:0]  pt_state;
 
+  // idle data on the ports
+  logic [63:0]  smp_noise;
+  logic [63:0]  mem_noise;
+  logic [63:0]  ring_noise;
+
   // clk_ring reset, driver and monitor
   int     ring_reset_request;
   int     ring_reset_left;
@@ -234,6 +241,13 @@ module dre_tb;
     return $sformatf("(%0d, %0d)", $signed(value[23:12]), $signed(value[11:0]));
   endfunction
 
+  function automatic logic [63:0] shuffle(input logic [63:0] state);
+    logic [63:0] next;
+    next = state ^ (state << 13);
+    next = next ^ (next >> 7);
+    return next ^ (next << 17);
+  endfunction
+
   // SET-UP
   initial begin
     clk_smp = 1'b0;
@@ -296,6 +310,9 @@ module dre_tb;
     mem_reset_request = 0;
     mem_reset_left = 0;
     pt_state = 64'h0123_4567_89AB_CDEF;
+    smp_noise = 64'h9E37_79B9_7F4A_7C15;
+    mem_noise = 64'hD1B5_4A32_D192_ED03;
+    ring_noise = 64'h8CB9_2BA7_2F3D_8DD7;
     for (int slot = 0; slot < 4; slot++) begin
       mem_port[slot] = 1'b0;
       mem_running[slot] = 1'b0;
@@ -649,6 +666,13 @@ module dre_tb;
           else
             $display("band %0d: buffer full at %0d words", band, stream_index[band]);
         end
+        OP_ROOM: begin
+          if (pb_ready[band] !== 1'b1 || stream_index[band] != int'(entry[95:64]))
+            fail($sformatf("band %0d: the stream stops at %0d words with room left, %0d accepted, pb_ready %b",
+                           band, int'(entry[95:64]), stream_index[band], pb_ready[band]));
+          else
+            $display("band %0d: ready with room left at %0d words", band, stream_index[band]);
+        end
         OP_STEADY: begin
           if (entry[112]) begin
             $display("FIGURE steady_from_ns %0d", longint'($realtime));
@@ -676,6 +700,10 @@ module dre_tb;
           spin_sum = 0;
         end
         OP_MARK: $display("edge %0d: %s", smp_edge + 1, entry[63:0]);
+        OP_LIVE:
+          if (stream_index[band] == 0)
+            fail($sformatf("edge %0d: band %0d: no playback word accepted by the first epoch of its session", smp_edge + 1,
+                           band));
         OP_MODE: begin
           scan_mode <= entry[112];
           scan_en <= entry[96];
@@ -714,6 +742,10 @@ module dre_tb;
     end
     traj_valid <= traj_hold;
     traj_epoch <= 1'b0;
+    if (!traj_hold) begin
+      smp_noise = shuffle(smp_noise);
+      traj_data <= smp_noise;
+    end
 
     // reset pulse
     if (smp_reset_left > 0) begin
@@ -776,7 +808,8 @@ module dre_tb;
       pb_data[32*band +: 32] <= sources[stream_source[band] * SOURCE_WORDS + stream_index[band] % SOURCE_WORDS];
     end else begin
       pb_valid[band] <= 1'b0;
-      pb_data[32*band +: 32] <= '0;
+      mem_noise = shuffle(mem_noise);
+      pb_data[32*band +: 32] <= mem_noise[31:0];
     end
   endtask
 
@@ -816,9 +849,7 @@ module dre_tb;
       if (mem_reset_left == 0) rst_mem_n <= 1'b1;
     end
 
-    pt_state = pt_state ^ (pt_state << 13);
-    pt_state = pt_state ^ (pt_state >> 7);
-    pt_state = pt_state ^ (pt_state << 17);
+    pt_state = shuffle(pt_state);
     pt_in <= {pt_state[7:0], pt_state, ~pt_state};
   end
 
@@ -860,8 +891,9 @@ module dre_tb;
     int   slot;
     logic held;
     slot = queue_head % RING_QUEUE;
+    ring_noise = shuffle(ring_noise);
     ring_in_valid <= 1'b0;
-    ring_in_data <= '0;
+    ring_in_data <= ring_noise[15:0];
 
     // a reset drops the packet under way; words wait for the synchroniser unless it is bypassed
     held = direct_resets ? !rst_ring_n && !releasing : !rst_ring_n || ring_edge < ring_release_edge + 2;

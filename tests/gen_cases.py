@@ -38,6 +38,8 @@ OP_SAME = 0x0A
 OP_SPIN = 0x0B
 OP_MARK = 0x0C
 OP_MODE = 0x0D
+OP_LIVE = 0x0E
+OP_ROOM = 0x0F
 
 STREAM_RUN = 1
 STREAM_RESTART = 2
@@ -260,6 +262,11 @@ class Case:
     def full(self, cycle, band):
         self.add(cycle, "full", band)
 
+    def room(self, cycle, band, words=None):
+        """With words, stop the stream that many words past the reader's tail; without, check that the stream
+        got there and pb_ready stays high."""
+        self.add(cycle, "room", band, words)
+
     def steady(self, cycle, on):
         self.add(cycle, "steady", on)
 
@@ -323,6 +330,7 @@ class BandView:
         self.saturation = 0
         self.traj_error = 0
         self.changed = {"saturation": None, "traj_error": None}
+        self.room = None
 
 
 class Simulation:
@@ -516,6 +524,7 @@ class Simulation:
             if first:
                 view.phase = "running"
                 view.segment = (cycle, cycle + LATENCY, [])
+                self.emit(cycle, OP_LIVE, band)
         self.pending = epochs
 
     def clock_bands(self, cycle):
@@ -548,14 +557,16 @@ class Simulation:
                     self.window(cycle, view, cycle, registered)
                 self.end_session(cycle, view, registered, cycle + READY)
                 continue
-            if sample.status == "beyond_stream":
+            # The bench never offers a word past the session's stream, so such a window must stay invalid.
+            if sample.status == "beyond_stream" and sample.m + 3 < 4 * SESSION_WORDS:
                 self.fail(cycle, f"band {view.band}: the session reads beyond its stream")
             if view.segment is None:
                 self.fail(cycle, f"band {view.band}: a sample without a segment")
             strobe, start, entries = view.segment
             if registered != start + len(entries):
                 self.fail(cycle, f"band {view.band}: segment out of step")
-            kind = {"valid": KIND_WRITTEN, "underflow": KIND_GUARD, "before_start": KIND_BEFORE}[sample.status]
+            kind = {"valid": KIND_WRITTEN, "beyond_stream": KIND_WRITTEN, "underflow": KIND_GUARD,
+                    "before_start": KIND_BEFORE}[sample.status]
             data = model.pack_output(sample.I, sample.Q) if sample.I is not None else 0
             entries.append((kind, sample.m, data))
 
@@ -615,6 +626,14 @@ class Simulation:
                     self.ring_word(cycle, args[0], 0, 0, lone=True)
                 elif kind == "stream":
                     self.stream_op(cycle, *args)
+                elif kind == "room":
+                    band, words = args
+                    view = self.bands[band]
+                    if words is not None:
+                        view.room = view.model.tail + words
+                        self.emit(cycle, OP_STREAM, band, STREAM_LIMIT, view.room)
+                    else:
+                        self.emit(cycle, OP_ROOM, band, 0, view.room)
                 elif kind == "full":
                     view = self.bands[args[0]]
                     self.emit(cycle, OP_FULL, args[0], 0, view.model.tail + 1504)
@@ -684,14 +703,22 @@ def standard_setup(case, bands, ref=REF, at=SETUP):
     return cycle
 
 
+def delay_at(case, band, cycle):
+    """The band's delay in samples after the edge of cycle, from the events placed so far."""
+    probe = Case(case.name)
+    probe.events = [event for event in case.events if event[0] < cycle]
+    probe.end(cycle)
+    simulation = Simulation(probe)
+    simulation.run()
+    return simulation.bands[band].model.integrator.D / 2**64
+
+
 def workload():
     case = Case("workload")
     plan = {
         0: (ratio_value(12.32), 34953, 0.0, 0.013, 1e-9),
         1: (ratio_value(9.6), 40000, 10.3, -0.21, -3e-9),
         2: (ratio_value(0.5), 20000, 100.7, 0.002, 0.0),
-        3: (ratio_value(200.1), 65535, 3.5, 0.18, 2e-9),
-        4: (ratio_value(1.0), 30000, 50.25, -0.05, 0.0),
     }
     standard_setup(case, {band: (ratio, gain) for band, (ratio, gain, *_) in plan.items()})
     cycle = EPOCH - 20
@@ -707,28 +734,54 @@ def workload():
     case.load(EPOCH + 3500, 2, delay=delay_word(REF - 130.375))
     case.load(EPOCH + 3503, 0, accel=accel_word(-2e-9))
     case.epoch(EPOCH + 3510)
-    case.steady(EPOCH + 5400, False)
-    case.end(EPOCH + 5420)
+
+    # bands 0 and 1 take new constants and trajectories in their sessions: the full gain, a fast carrier,
+    # a unit ratio and steps of the delay forward and back that stay inside the guard
+    second = {0: (ratio_value(200.1), 65535, -40.5, 0.18, 2e-9), 1: (ratio_value(1.0), 30000, 20.25, -0.05, 0.0)}
+    cycle = EPOCH + 3600
+    for band, (ratio, gain, *_) in second.items():
+        case.write(cycle, RATIO_LO(band), ratio & 0xFFFF)
+        case.write(cycle + RING_STEP, RATIO_HI(band), ratio >> 16)
+        case.write(cycle + 2 * RING_STEP, GAIN(band), gain)
+        cycle += 3 * RING_STEP
+    cycle = EPOCH + 4200
+    for band, (_, _, step, rate, accel) in second.items():
+        delay = math.floor(delay_at(case, band, cycle)) + step
+        case.load(cycle - 20 + 4 * band, band, delay_word(delay), rate_word(rate), accel_word(accel))
+    case.mark(cycle - 1, "second")
+    case.epoch(cycle)
+    case.steady(EPOCH + 7400, False)
+    case.end(EPOCH + 7420)
     return case
 
 
 def latency():
     case = Case("latency")
-    standard_setup(case, {0: (ratio_value(3.3), 34953), 1: (ratio_value(0.75), 50000)})
+    standard_setup(case, {0: (ratio_value(3.3), 34953), 1: (ratio_value(0.75), 50000), 2: (ratio_value(1.75), 45000)})
     case.load(EPOCH - 10, 0, delay_word(REF), rate_word(0.0), accel_word(0))
     case.load(EPOCH - 6, 1, delay_word(REF - 20.5), rate_word(0.05), accel_word(0))
+    case.load(EPOCH - 3, 2, delay_word(REF - 5.0), rate_word(0.003), accel_word(0))
     case.mark(EPOCH - 1, "first")
     case.epoch(EPOCH)
+
+    # band 0 steps back to 10 samples before its stream, well inside the guard
+    case.load(EPOCH + 40, 0, delay=delay_word(REF + 60.0))
+    case.mark(EPOCH + 49, "before")
+    case.epoch(EPOCH + 50)
 
     # the later of two words for one field wins
     cycle = EPOCH + 200
     case.load(cycle, 0, delay=delay_word(REF - 400.0))
     case.load(cycle + 3, 0, delay=delay_word(REF + 5.25))
-    # ignored words: band 5 to 7, field 3
+    case.load(cycle + 1, 2, rate=rate_word(0.2))
+    case.load(cycle + 15, 2, rate=rate_word(-0.004))
+    # ignored words: bands 3 to 7, which are not built, and field 3
     case.raw_traj(cycle + 5, (5 << 61) | delay_word(3.0))
     case.raw_traj(cycle + 6, (7 << 61) | (1 << 59) | rate_word(0.5))
     case.raw_traj(cycle + 7, (0 << 61) | (3 << 59) | delay_word(77.0))
     case.raw_traj(cycle + 8, (1 << 61) | (3 << 59) | rate_word(-0.5))
+    for band in (3, 4):
+        case.load(cycle + 3 * band, band, delay_word(REF - 60.0 * band), rate_word(0.1 * band), accel_word(1e-7))
     case.mark(cycle + 19, "later")
     case.epoch(cycle + 20)
 
@@ -741,19 +794,26 @@ def latency():
     case.epoch(cycle + 11)
     case.traj(cycle + 11, 0, "rate", rate_word(0.25))
     case.epoch(cycle + 12)
+    case.traj(cycle + 12, 2, "accel", accel_word(1e-6))
     case.epoch(cycle + 300)
+
+    # an epoch without a rate word keeps the rate that band 2 has integrated
+    case.epoch(cycle + 550)
+    for band in range(model.NUM_BANDS):
+        case.read(cycle + 700 + RING_STEP * band, UNDERFLOW(band))
     case.end(cycle + 800)
     return case
 
 
 def resets():
     case = Case("resets")
-    bands = {0: (ratio_value(5.5), 34953), 2: (ratio_value(17.25), 45000), 4: (ratio_value(0.3), 25000)}
+    bands = {0: (ratio_value(5.5), 34953), 1: (ratio_value(0.3), 25000), 2: (ratio_value(17.25), 45000)}
+    case.stream(SETUP, 1, STREAM_SOURCE, 4)
     standard_setup(case, bands)
-    offsets = {0: 0.0, 2: 30.5, 4: 7.125}
-    rates = {0: 0.01, 2: -0.02, 4: 0.0}
+    offsets = {0: 0.0, 1: 7.125, 2: 30.5}
+    rates = {0: 0.01, 1: 0.0, 2: -0.02}
 
-    def start(cycle, active=(0, 2, 4)):
+    def start(cycle, active=(0, 2, 1)):
         for band in active:
             cycle = case.load(cycle, band, delay_word(REF - offsets[band]), rate_word(rates[band]), accel_word(0))
         return cycle
@@ -772,15 +832,15 @@ def resets():
 
     # smp reset, one cycle, with a gain transfer under way and a word offered at once after it
     cycle = EPOCH + 1200
-    case.write(cycle - 8, GAIN(4), 31000)
+    case.write(cycle - 8, GAIN(1), 31000)
     case.mark(cycle - 1, "smp1")
     case.reset(cycle, SMP, 1)
     case.traj(cycle + 1, 0, "delay", delay_word(REF - offsets[0]), hold=True)
     case.load(cycle + 20, 0, rate=rate_word(rates[0]))
-    start(cycle + 30, (2, 4))
+    start(cycle + 30, (2, 1))
     case.epoch(cycle + 1 + READY + 40)
     case.read(cycle + 760, TRAJ_ERROR(2))
-    case.read(cycle + 772, GAIN(4))
+    case.read(cycle + 772, GAIN(1))
     case.read(cycle + 784, RATIO_HI(2))
     case.read(cycle + 796, CTRL(0))
 
@@ -790,7 +850,7 @@ def resets():
     case.reset(cycle, SMP, 40)
     case.traj(cycle + 40, 2, "delay", delay_word(REF - offsets[2]), hold=True)
     case.load(cycle + 60, 2, rate=rate_word(rates[2]))
-    start(cycle + 70, (0, 4))
+    start(cycle + 70, (0, 1))
     case.epoch(cycle + 40 + READY + 40)
 
     # mem reset, one cycle, with a gain and an enable transfer under way
@@ -844,7 +904,20 @@ def resets():
     case.read(cycle + 1200, TRAJ_ERROR(2))
     case.read(cycle + 1212, SATURATION(0))
     case.read(cycle + 1224, UNDERFLOW(0))
-    case.end(cycle + 1300)
+
+    # A one-cycle mem reset comes at a range of offsets from the write that enables band 1, and some land while
+    # the reader asks for a session and the writer has not answered yet. Every session must still start.
+    cycle += 1300
+    for offset in range(14, 42):
+        case.mark(cycle - 1, f"enable{offset}")
+        case.write(cycle, CTRL(1), 1)
+        case.reset(cycle + offset, MEM, 1)
+        first = cycle + offset + READY + 40
+        start(first - 20)
+        case.epoch(first)
+        case.write(first + 200, CTRL(1), 0)
+        cycle = first + 200 + LAND + 20
+    case.end(cycle)
     return case
 
 
@@ -877,16 +950,52 @@ def disable():
     case.write(cycle + LAND + 10, CTRL(1), 1)
     case.load(cycle + LAND + 10 + READY, 1, delay_word(REF - 0.5), rate_word(0.0), accel_word(0))
     case.epoch(cycle + LAND + 10 + READY + 20)
+
+    # a session whose first epoch loads no delay starts from the delay that the integrator holds
+    cycle += 1300
+    case.mark(cycle - 1, "kept")
+    case.write(cycle, CTRL(1), 0)
+    case.write(cycle + LAND + 10, CTRL(1), 1)
+    case.load(cycle + LAND + 10 + READY, 1, rate=rate_word(0.01))
+    case.epoch(cycle + LAND + 10 + READY + 20)
     case.end(cycle + LAND + READY + 900)
     return case
 
 
 def jumps():
     case = Case("jumps")
-    standard_setup(case, {0: (ratio_value(6.0), 34953)})
+    standard_setup(case, {0: (ratio_value(6.0), 34953), 1: (ratio_value(0.25), 34953), 2: (ratio_value(3.0), 34953)})
     delay = REF
     case.load(EPOCH - 10, 0, delay_word(delay), rate_word(0.0), accel_word(0))
+
+    # Bands 1 and 2 take steps of other sizes, forward and back, beyond the guard and to the limits, with
+    # trajectory errors at both ends. Each entry is a delay step, or an absolute delay that starts a session,
+    # for the epochs of band 0 in order. The start of band 1 and its steps of 1706 give jumps whose base-4
+    # digits are all 2, the largest digit sum in the division by 12.
+    others = {
+        1: [-1706.0, 1369.0, -1706.0, None, 40.25, 2048.0, ("first", REF + 100.0), -2048.0,
+            ("first", REF - 2047.0), None],
+        2: [60.0, -1023.0, -512.25, -2047.0, -2047.5, 2048.25, ("first", REF + 2048.0), ("first", REF + 2047.5),
+            -2047.0, -1000.0],
+    }
+    delays = {1: REF - 681.5, 2: REF - 1000.0}
+    case.load(EPOCH - 6, 1, delay_word(delays[1]), rate_word(0.0), accel_word(0))
+    case.load(EPOCH - 3, 2, delay_word(delays[2]), rate_word(0.0), accel_word(0))
     case.epoch(EPOCH)
+    steps = iter(range(len(others[1])))
+
+    def follow(cycle):
+        index = next(steps)
+        for band, offset in ((1, 6), (2, 3)):
+            step = others[band][index]
+            if step is None:
+                continue
+            if isinstance(step, tuple):
+                delays[band] = step[1]
+                case.load(cycle - offset, band, delay_word(delays[band]), rate_word(0.0), accel_word(0))
+            else:
+                delays[band] += step
+                case.load(cycle - offset, band, delay=delay_word(delays[band]))
 
     # With rate 0, sample k reads m = 2 + k - (samples jumped back so far). Each epoch is moved so
     # that the sample before the jump sits one sample into its word, which makes the guard exact.
@@ -899,6 +1008,7 @@ def jumps():
         delay += 4 * words
         jumped += 4 * words
         case.load(cycle - 10, 0, delay=delay_word(delay))
+        follow(cycle)
         case.mark(cycle - 1, f"back{words}")
         case.epoch(cycle)
 
@@ -906,6 +1016,7 @@ def jumps():
     cycle += 400
     delay -= 2047.75
     case.load(cycle - 10, 0, delay=delay_word(delay))
+    follow(cycle)
     case.mark(cycle - 1, "fwd2047")
     case.epoch(cycle)
 
@@ -913,31 +1024,38 @@ def jumps():
     for step in (2048.0, -2048.0):
         cycle += 500
         case.load(cycle - 10, 0, delay=delay_word(delay + step))
+        follow(cycle)
         case.mark(cycle - 1, "error")
         case.epoch(cycle)
         cycle += READY + 100
         delay = REF if step > 0 else REF - 2048.0
         case.load(cycle - 10, 0, delay_word(delay), rate_word(0.0), accel_word(0))
+        follow(cycle)
         case.mark(cycle - 1, "first")
         case.epoch(cycle)
 
     # 2047.5 from REF is not an error; the stream needs time to reach word 513
     cycle += READY + 500
     case.load(cycle - 10, 0, delay_word(REF - 2047.5), rate_word(0.0), accel_word(0))
+    follow(cycle)
     case.mark(cycle - 1, "ref2047")
     case.epoch(cycle)
     cycle += 900
-    case.read(cycle, TRAJ_ERROR(0))
-    case.read(cycle + RING_STEP, UNDERFLOW(0))
+    for band in range(model.NUM_BANDS):
+        case.read(cycle, TRAJ_ERROR(band))
+        case.read(cycle + RING_STEP, UNDERFLOW(band))
+        cycle += 2 * RING_STEP
     case.end(cycle + 100)
     return case
 
 
 def wraps():
     case = Case("wraps")
-    standard_setup(case, {0: (ratio_value(12.32), 34953), 1: (ratio_value(3.75), 40000)})
-    case.load(EPOCH - 10, 0, delay_word(REF), rate_word(-0.99), accel_word(0))
+    standard_setup(case, {0: (ratio_value(12.32), 34953), 1: (ratio_value(3.75), 40000), 2: (ratio_value(5.0), 30000)})
+    case.stream(SETUP, 2, STREAM_SOURCE, 6)
+    case.load(EPOCH - 10, 0, delay_word(REF + 2.5), rate_word(-0.99), accel_word(0))
     case.load(EPOCH - 6, 1, delay_word(REF - 5.5), rate_word(-0.95), accel_word(0))
+    case.load(EPOCH - 3, 2, delay_word(REF - 7.75), rate_word(-0.5), accel_word(0))
     case.epoch(EPOCH)
     case.end(EPOCH + 12700)
     return case
@@ -947,26 +1065,34 @@ def delaywrap():
     case = Case("delaywrap")
     top = 1 << 20
     ref = top - 50
-    bands = {0: (ratio_value(12.32), 34953), 1: (ratio_value(7.5), 34953),
-             2: (ratio_value(100.123), 34953), 3: (ratio_value(1.1378), 34953)}
+    # Odd ratios make a wrong wrap count of any weight visible in the phase.
+    bands = {0: (ratio_value(12.32), 34953), 1: (ratio_value(7.5) | 1, 34953), 2: (ratio_value(100.123) | 1, 34953)}
     standard_setup(case, bands, ref=ref)
     case.load(EPOCH - 20, 0, delay_word(top - 300.25), rate_word(0.5), accel_word(0))
     case.load(EPOCH - 16, 1, delay_word(100.5), rate_word(-0.5), accel_word(0))
     case.load(EPOCH - 12, 2, delay_word(top - 3.25), rate_word(0.0), accel_word(0))
-    case.load(EPOCH - 8, 3, delay_word(top - 100.0), rate_word(0.0), accel_word(0))
     case.epoch(EPOCH)
 
-    # band 2 across 2^20 by epoch loads, up and down; band 3 a step of 10.5 samples
+    # band 1 stops 100 samples below 2^20, where its falling delay arrives at sample 401, and takes a new ratio
+    case.write(EPOCH + 40, RATIO_LO(1), (ratio_value(1.1378) | 1) & 0xFFFF)
+    case.write(EPOCH + 40 + RING_STEP, RATIO_HI(1), ratio_value(1.1378) >> 16)
+    case.load(EPOCH + 390, 1, delay_word(top - 100.0), rate_word(0.0), accel_word(0))
+    case.mark(EPOCH + 400, "stop")
+    case.epoch(EPOCH + 401)
+
+    # band 2 across 2^20 by epoch loads, up and down; band 1 a step of 10.5 samples
     case.load(EPOCH + 900, 2, delay=delay_word(5.5))
-    case.load(EPOCH + 901, 3, delay=delay_word(top - 89.5))
+    case.load(EPOCH + 901, 1, delay=delay_word(top - 89.5))
     case.mark(EPOCH + 909, "load")
     case.epoch(EPOCH + 910)
+    # band 1 then rises back across 2^20
     case.load(EPOCH + 1500, 2, delay=delay_word(top - 10.0))
+    case.load(EPOCH + 1502, 1, rate=rate_word(0.5))
     case.epoch(EPOCH + 1510)
     case.end(EPOCH + 2400)
 
     def continuous_phase(simulation):
-        for view in simulation.bands[:4]:
+        for view in simulation.bands:
             unwrapped = None
             for registered, sample in view.samples:
                 if sample.p is None:
@@ -981,7 +1107,7 @@ def delaywrap():
                                      f"unwrapped delay gives {expected}")
         print("delaywrap: phase follows the unwrapped delay")
 
-    for band in range(4):
+    for band in range(model.NUM_BANDS):
         case.record(band)
     case.check(continuous_phase)
     return case
@@ -989,37 +1115,64 @@ def delaywrap():
 
 def saturation():
     case = Case("saturation")
-    standard_setup(case, {0: (ratio_value(4.0), 34953), 1: (ratio_value(8.0), 34953)})
+    standard_setup(case, {0: (ratio_value(4.0), 34953), 1: (ratio_value(8.0), 34953), 2: (ratio_value(2.5), 34953)})
     case.load(EPOCH - 10, 0, delay_word(REF), rate_word(0.95), accel_word(ACCEL_MAX / 2**64))
     case.load(EPOCH - 6, 1, delay_word(REF - 1.0), rate_word(-0.95), accel_word(-ACCEL_MAX / 2**64))
+
+    # band 2 climbs in half steps from one step below RMAX, which it reaches unclamped before the next step clamps
+    case.load(EPOCH - 3, 2, delay_word(REF - 3.0), (1 << 48) - 2, 1 << 15)
     case.epoch(EPOCH)
 
     # both rates run into their limits; the acceleration is then taken away
     cycle = EPOCH + 1000
     case.load(cycle, 0, accel=accel_word(0))
     case.load(cycle + 1, 1, accel=accel_word(0))
+    case.load(cycle + 2, 2, rate=(1 - (1 << 48)) & model.FIELD_MASK, accel=(-(1 << 15)) & model.FIELD_MASK)
     case.epoch(cycle + 10)
 
-    # loads beyond the limits saturate once each
+    # loads beyond the limits saturate once each, and a load of -2^48 is one step beyond -RMAX
     cycle += 400
     case.load(cycle, 0, rate=(1 << 48))
     case.load(cycle + 1, 1, rate=((-(1 << 48) - 5) & model.FIELD_MASK))
+    case.load(cycle + 2, 2, rate=(-(1 << 48)) & model.FIELD_MASK, accel=0)
     case.epoch(cycle + 10)
     case.full(cycle + 2300, 0)
     case.read(cycle + 2400, SATURATION(0))
     case.read(cycle + 2412, SATURATION(1))
+    case.read(cycle + 2424, SATURATION(2))
     case.end(cycle + 2500)
     return case
 
 
 def underflow():
     case = Case("underflow")
-    standard_setup(case, {0: (ratio_value(2.0), 34953), 1: (ratio_value(1.5), 34953)})
+    standard_setup(case, {0: (ratio_value(2.0), 34953), 1: (ratio_value(1.5), 34953), 2: (ratio_value(0.0), 34953)})
     case.stream(SETUP, 0, STREAM_LIMIT, 100)
+    case.stream(SETUP, 2, STREAM_SOURCE, 7)
+    case.stream(SETUP, 2, STREAM_LIMIT, 1500)
+    case.stream(SETUP, 1, STREAM_LIMIT, 1700)
     case.load(EPOCH - 10, 0, delay_word(REF), rate_word(-0.99), accel_word(0))
     case.load(EPOCH - 6, 1, delay_word(REF - 2.0), rate_word(0.0), accel_word(0))
+    case.load(EPOCH - 3, 2, delay_word(REF - 0.5), rate_word(0.0), accel_word(0))
     case.mark(EPOCH - 1, "pause")
     case.epoch(EPOCH)
+
+    # Steps of 2047 samples at epochs on consecutive cycles carry a read position more than 2^18 samples
+    # before the stream (band 1) and beyond it (band 2), then a step of 2048 ends the session.
+    def burst(cycle, band, delay, step, count=130):
+        for index in range(count):
+            delay += step
+            case.traj(cycle + index, band, "delay", delay_word(delay))
+            case.epoch(cycle + index + 1)
+        case.traj(cycle + count, band, "delay", delay_word(delay + 2048.0))
+        case.epoch(cycle + count + 1)
+        return cycle + count + 1 + READY + 20
+
+    for band, start, delay, step in ((1, EPOCH + 1000, REF - 2.0, 2047.0), (2, EPOCH + 2000, REF - 0.5, -2047.0)):
+        case.mark(start - 1, f"burst{band}")
+        first = burst(start, band, delay, step)
+        case.load(first - 10, band, delay_word(delay), rate_word(0.0), accel_word(0))
+        case.epoch(first)
 
     # the stream stops at word 100; the reader runs on by 2600 words before it resumes
     cycle = EPOCH + 5430
@@ -1028,15 +1181,29 @@ def underflow():
     case.epoch(cycle)
     case.stream(cycle, 0, STREAM_RUN)
 
-    # reader stands, the buffer fills
+    # bands 2 and 1 read on at one sample a clock past words 1500 and 1700 of their streams for a while
+    case.stream(EPOCH + 9000, 2, STREAM_RUN)
+    case.stream(EPOCH + 9200, 1, STREAM_RUN)
+
+    # readers stand, the buffers fill across the wrap of the word count
     cycle += 3900
-    case.load(cycle - 10, 0, rate=(1 << 48) - 1)
+    for band in range(model.NUM_BANDS):
+        case.load(cycle - 10 + band, band, rate=(1 << 48) - 1)
     case.mark(cycle - 1, "fill")
     case.epoch(cycle)
-    case.full(cycle + 2300, 0)
-    case.read(cycle + 2310, UNDERFLOW(0))
-    case.read(cycle + 2322, UNDERFLOW(1))
-    case.end(cycle + 2400)
+
+    # Bands 1 and 2 first stop 1390 words past their tails, a distance whose bit 7 is clear after the count
+    # has wrapped, and must still be ready there.
+    for band in (1, 2):
+        case.room(cycle + 50, band, 1390)
+        case.room(cycle + 2200, band)
+        case.stream(cycle + 2210, band, STREAM_RUN)
+    for band in range(model.NUM_BANDS):
+        case.full(cycle + 2500 + band, band)
+    case.read(cycle + 2510, UNDERFLOW(0))
+    case.read(cycle + 2522, UNDERFLOW(1))
+    case.read(cycle + 2534, UNDERFLOW(2))
+    case.end(cycle + 2600)
     return case
 
 
@@ -1067,6 +1234,20 @@ def ring():
             step(case.read, address)
     for address in (0x03, 0x0F, 0x10 + 8 * model.NUM_BANDS, 0x40, 0x7F, 0xFF):
         step(case.read, address)
+
+    # bands beyond the build have no registers, and their addresses must not reach a built band
+    for band in (model.NUM_BANDS, model.NUM_BANDS + 1):
+        step(case.write, CTRL(band), 1)
+        step(case.write, RATIO_LO(band), 0x5A5A + band)
+        step(case.write, RATIO_HI(band), 0xA5A5 + band)
+        step(case.write, GAIN(band), 0x1357 + band)
+        for offset in range(model.BAND_STRIDE):
+            step(case.read, band_address(band, offset))
+    for band in range(model.NUM_BANDS + 2, (0x100 - model.BAND_BASE) // model.BAND_STRIDE):
+        step(case.write, GAIN(band), 0x4000 + band)
+    for band in range(model.NUM_BANDS):
+        for address in (CTRL(band), RATIO_LO(band), RATIO_HI(band), GAIN(band)):
+            step(case.read, address)
     step(case.write, IDENT, 0x5555)
     step(case.read, IDENT)
     step(case.write, UNDERFLOW(0), 0x7777)
@@ -1084,7 +1265,8 @@ def ring():
         action(cycle, *args, **kwargs)
         cycle += RING_STEP + 4 * kwargs.get("gap", 0)
 
-    # functional set-up: REF 1000, bands 0 to 2 on one stream without rotation
+    # functional set-up: REF 1000, bands 0 to 2 on one stream without rotation, and writes and trajectory
+    # words for bands 3 and 4, which must be ignored
     cycle += 20
     bands = {0: (0, 34953, True), 1: (0, 34953, True), 2: (0, 34953, True), 3: (0x01234567, 30000, True),
              4: (0, 34953, False)}
@@ -1100,17 +1282,25 @@ def ring():
     case.epoch(first)
     case.same(first + LATENCY + 10, 0, 1, 3, 1500)
 
+    # band 2 turns to a moving delay with rotation
+    case.write(first + 20, RATIO_LO(2), 0x4567)
+    case.write(first + 20 + RING_STEP, RATIO_HI(2), 0x0123)
+    case.write(first + 20 + 2 * RING_STEP, GAIN(2), 30000)
+    case.load(first + 380, 2, delay_word(990.0), rate_word(0.031), accel_word(0))
+    case.mark(first + 399, "rotate")
+    case.epoch(first + 400)
+
     # RATIO_LO, an epoch, RATIO_HI: the epoch keeps the old ratio whole
-    cycle = first + 300
-    case.write(cycle, RATIO_LO(3), 0xBCDE)
-    case.read(cycle + RING_STEP, RATIO_LO(3))
-    case.read(cycle + 2 * RING_STEP, RATIO_HI(3))
+    cycle = first + 500
+    case.write(cycle, RATIO_LO(2), 0xBCDE)
+    case.read(cycle + RING_STEP, RATIO_LO(2))
+    case.read(cycle + 2 * RING_STEP, RATIO_HI(2))
     case.mark(cycle + 399, "half")
     case.epoch(cycle + 400)
-    case.write(cycle + 700, RATIO_HI(3), 0x089A)
+    case.write(cycle + 700, RATIO_HI(2), 0x089A)
     case.mark(cycle + 700 + LAND + 19, "whole")
     case.epoch(cycle + 700 + LAND + 20)
-    case.read(cycle + 1100, RATIO_HI(3))
+    case.read(cycle + 1100, RATIO_HI(2))
     case.end(cycle + 1600)
     return case
 
