@@ -1041,6 +1041,22 @@ def jumps():
     case.mark(cycle - 1, "ref2047")
     case.epoch(cycle)
     cycle += 900
+
+    # One delay LSB beyond 2048 samples from REF is an error at a first epoch and one LSB inside is not, on
+    # both sides. A fraction of one LSB keeps the decision from being taken on the integer part alone, and
+    # REF - 2048 lies below zero, so the first pair sits just under 2^20.
+    current = delay_word(REF - 2047.5)
+    for limit, outward in ((delay_word(REF - 2048.0), -1), (delay_word(REF + 2048.0), 1)):
+        case.load(cycle - 10, 0, delay=(current + delay_word(2048.0)) % 2**52)
+        case.mark(cycle - 1, "error")
+        case.epoch(cycle)
+        for name, word, wait in (("outside", limit + outward, READY + 100), ("inside", limit - outward, READY + 500)):
+            cycle += wait
+            current = word % 2**52
+            case.load(cycle - 10, 0, current, rate_word(0.0), accel_word(0))
+            case.mark(cycle - 1, name)
+            case.epoch(cycle)
+        cycle += 2400
     for band in range(model.NUM_BANDS):
         case.read(cycle, TRAJ_ERROR(band))
         case.read(cycle + RING_STEP, UNDERFLOW(band))
@@ -1158,19 +1174,24 @@ def underflow():
     case.epoch(EPOCH)
 
     # Steps of 2047 samples at epochs on consecutive cycles carry a read position more than 2^18 samples
-    # before the stream (band 1) and beyond it (band 2), then a step of 2048 ends the session.
-    def burst(cycle, band, delay, step, count=130):
-        for index in range(count):
+    # before the stream (band 1) and beyond it (band 2), then a step of 2048 ends the session. Band 2 first
+    # comes back to about 2000 samples before its stream, where it must stay uncounted while it holds. It
+    # starts early enough to restart by EPOCH + 2540 and still read past word 1500 before its stream resumes.
+    def burst(cycle, band, delay, steps, hold=0):
+        for index, step in enumerate(steps):
             delay += step
             case.traj(cycle + index, band, "delay", delay_word(delay))
             case.epoch(cycle + index + 1)
-        case.traj(cycle + count, band, "delay", delay_word(delay + 2048.0))
-        case.epoch(cycle + count + 1)
-        return cycle + count + 1 + READY + 20
+        cycle += len(steps) + hold
+        case.traj(cycle, band, "delay", delay_word(delay + 2048.0))
+        case.epoch(cycle + 1)
+        return cycle + 1 + READY + 20
 
-    for band, start, delay, step in ((1, EPOCH + 1000, REF - 2.0, 2047.0), (2, EPOCH + 2000, REF - 0.5, -2047.0)):
+    sweeps = ((1, EPOCH + 1000, REF - 2.0, [2047.0] * 130, 0),
+              (2, EPOCH + 1650, REF - 0.5, [-2047.0] * 130 + [2047.0] * 132, 200))
+    for band, start, delay, steps, hold in sweeps:
         case.mark(start - 1, f"burst{band}")
-        first = burst(start, band, delay, step)
+        first = burst(start, band, delay, steps, hold)
         case.load(first - 10, band, delay_word(delay), rate_word(0.0), accel_word(0))
         case.epoch(first)
 
