@@ -9,5 +9,11 @@ SYNTH_TOOL_FILES = tools/synth.tcl tools/tools.mk
 PNR_TOOL ?= laypnr
 PNR_EXE ?= $(shell command -v $(PNR_TOOL))
 PNR_COMMAND = $(PNR_EXE) -no_init -exit -threads $(THREADS)
-ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
 
+# CLOCK TREE
+# The tree builder spends skew on timing unless -max_skew bounds it. CTS_ARGS replaces the flow's own tree
+# options, so the leaf cluster size of flow/config.mk is repeated here.
+CTS_MAX_SKEW ?= 0.3
+CTS_TOOL_ARGS = -sink_clustering_size 8 -max_skew $(CTS_MAX_SKEW)
+
+ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(CTS_TOOL_ARGS)"
