@@ -8,7 +8,8 @@ export PDK_ROOT ?= /opt/pdk
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-THREADS ?= 4
+# Layout results can depend on the thread count, so runs that are compared use this one.
+THREADS ?= 8
 BUILD ?= build/dre
 REPORTS := $(BUILD)/reports
 
@@ -32,16 +33,25 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
        SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/dre.v) $(ORFS_TOOL_VARS)
 FLOOR_FILES := flow/config.mk flow/flow.sdc flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
                flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl
-PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/region_members.tcl
+PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/port_buffers.tcl flow/region_members.tcl
+CTS_FILES := flow/config.mk flow/flow.sdc flow/sram_clock_detach.tcl flow/sram_clock_taps.tcl flow/clock_arrivals.tcl \
+             tools/tools.mk
+ROUTE_FILES := flow/config.mk flow/fastroute.tcl
 
-.PHONY: all synth floorplan place timing picture FORCE
-all: place timing picture
+.PHONY: all synth floorplan place timing picture cts route final gds route-reports final-picture FORCE
+all: place timing picture gds route-reports final-picture
 
 synth: $(BUILD)/synth/dre.v
 floorplan: $(BUILD)/2_floorplan.def
 place: $(BUILD)/3_place.def
 timing: $(REPORTS)/place_timing.rpt
 picture: $(BUILD)/3_place.png
+cts: $(ORFS_RESULTS)/4_cts.odb
+route: $(ORFS_RESULTS)/5_route.odb
+final: $(BUILD)/6_final.def
+gds: $(BUILD)/6_final.gds
+route-reports: $(REPORTS)/route_func.rpt $(REPORTS)/route_shift.rpt
+final-picture: $(BUILD)/6_final.png
 
 FORCE:
 
@@ -76,6 +86,32 @@ $(BUILD)/3_place.def: $(BUILD)/place.sha
 	LAYOUT_IN=$(ORFS_RESULTS)/3_place.odb LAYOUT_OUT=$@ $(PNR_COMMAND) flow/export_def.tcl > $(BUILD)/export_place.log
 	cp $(ORFS_REPORTS)/scan_chains.txt $(REPORTS)/scan_chains.txt
 
+# CLOCK TREE
+$(BUILD)/cts.sha: $(BUILD)/3_place.def FORCE
+	@scripts/stamp.sh $@ $(ORFS_RESULTS)/3_place.odb $(CTS_FILES) $(CONSTRAINTS)
+
+$(ORFS_RESULTS)/4_cts.odb: $(BUILD)/cts.sha
+	$(ORFS) do-cts
+	grep -h "FLW-094[03]\|CTS-0901" $(ORFS_WORK)/logs/ihp-sg13g2/dre/base/4_1_cts.log
+
+# ROUTING
+$(BUILD)/route.sha: $(ORFS_RESULTS)/4_cts.odb FORCE
+	@scripts/stamp.sh $@ $< $(ROUTE_FILES)
+
+$(ORFS_RESULTS)/5_route.odb: $(BUILD)/route.sha
+	$(ORFS) do-route
+	grep -h -A10 "Final congestion report" $(ORFS_WORK)/logs/ihp-sg13g2/dre/base/5_1_grt.log | tail -3
+
+# FINAL LAYOUT
+# The final step writes the DEF, the netlist and the extracted parasitics, and the GDS is streamed from that DEF.
+$(BUILD)/6_final.def: $(ORFS_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	cp $(ORFS_RESULTS)/6_final.def $@
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def
+	$(ORFS) do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
 # REPORTS
 $(BUILD)/timing.sha: $(BUILD)/3_place.def FORCE
 	@scripts/stamp.sh $@ $(ORFS_RESULTS)/3_place.odb $(CONSTRAINTS) flow/report_timing.tcl
@@ -85,13 +121,21 @@ $(REPORTS)/place_timing.rpt: $(BUILD)/timing.sha
 	LAYOUT_IN=$(ORFS_RESULTS)/3_place.odb REPORT_OUT=$@ $(PNR_COMMAND) flow/report_timing.tcl > $(BUILD)/timing.log
 	sed -n 1,16p $@
 
+# One report a mode, from the routed database and the flow's extracted parasitics, at three corners.
+$(REPORTS)/route_%.rpt: $(BUILD)/6_final.def $(CONSTRAINTS) flow/route_report.tcl
+	mkdir -p $(@D)
+	LAYOUT_IN=$(ORFS_RESULTS)/6_final.odb SPEF_IN=$(ORFS_RESULTS)/6_final.spef MODE=$* REPORT_OUT=$@ \
+	  $(PNR_COMMAND) flow/route_report.tcl > $(REPORTS)/route_$*.log 2>&1 || { tail -20 $(REPORTS)/route_$*.log; exit 1; }
+	sed -n 1,5p $@
+
 VIEWER_EXE ?= $(shell command -v openroad)
-$(BUILD)/3_place.png: $(BUILD)/3_place.def flow/picture.tcl
-	LAYOUT_IN=$< IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
-	  || { tail -20 $(BUILD)/picture.log; exit 1; }
+$(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
+	LAYOUT_IN=$< IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/picture_$*.log; exit 1; }
 
 # CHECKS
-.PHONY: check-floorplan check-floorplan-fault early signoff-quick ci clean
+.PHONY: check-floorplan check-floorplan-fault check-flow check-flow-fault check-skew check-skew-fault \
+        check-hold-buffers check-hold-buffers-fault early signoff-quick signoff ci clean
 check-floorplan: $(BUILD)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --outline $(REPORTS)/outline.txt
 
@@ -100,13 +144,58 @@ check-floorplan-fault: $(BUILD)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --outline $(REPORTS)/outline.txt \
 	  --fault tests/cases/bad_floorplan.json
 
+# The routed layout against the landing rules: constraints, macros, supplies, routing, and slack that
+# signoff/pending does not list.
+ROUTE_REPORTS := $(REPORTS)/route_func.rpt $(REPORTS)/route_shift.rpt
+check-flow: $(ROUTE_REPORTS)
+	python3 scripts/check_flow.py --reports $(ROUTE_REPORTS) --logs $(ROUTE_REPORTS:.rpt=.log) \
+	  --drc $(ORFS_REPORTS)/5_route_drc.rpt
+
+check-flow-fault: $(ROUTE_REPORTS)
+	mkdir -p $(BUILD)/fault
+	awk '$$1 == "unrouted_nets" {$$2 = 3} $$1 == "setup" && !planted {$$5 = -0.250; planted = 1} {print}' \
+	  $(REPORTS)/route_func.rpt > $(BUILD)/fault/route_func.rpt
+	echo "[WARNING STA-0366] port 'traj_spare' not found." > $(BUILD)/fault/route_func.log
+	echo "violation type: Short" > $(BUILD)/fault/5_route_drc.rpt
+	if python3 scripts/check_flow.py --reports $(BUILD)/fault/route_func.rpt --logs $(BUILD)/fault/route_func.log \
+	    --drc $(BUILD)/fault/5_route_drc.rpt; then echo "planted faults passed"; exit 1; fi
+
+# Routed clock arrivals against the skew schedule, at the slow, typical and fast corners.
+SKEW_CHECK = LAYOUT_IN=$(BUILD)/6_final.def SPEF_IN=$(ORFS_RESULTS)/6_final.spef $(PNR_COMMAND) scripts/skew_report.tcl
+check-skew: $(BUILD)/6_final.def
+	mkdir -p $(REPORTS)
+	SKEW_SCHEDULE=doc/skew_schedule.rst REPORT_OUT=$(REPORTS)/skew.rpt $(SKEW_CHECK) > $(REPORTS)/skew.log 2>&1 \
+	  || { cat $(REPORTS)/skew.rpt; exit 1; }
+	grep -v "PASS$$" $(REPORTS)/skew.rpt
+
+check-skew-fault: $(BUILD)/6_final.def
+	mkdir -p $(BUILD)/fault
+	sed '0,/B_CLK, clk_smp,/s/\(B_CLK, clk_smp, [^,]*, \)[0-9.]*/\11.60/' doc/skew_schedule.rst > $(BUILD)/fault/skew_schedule.rst
+	if SKEW_SCHEDULE=$(BUILD)/fault/skew_schedule.rst REPORT_OUT=$(BUILD)/fault/skew.rpt $(SKEW_CHECK) \
+	    > $(BUILD)/fault/skew.log 2>&1; then echo "planted fault passed"; exit 1; fi
+	grep FAIL $(BUILD)/fault/skew.rpt
+
+# Hold cells against their budget of standard-cell area.
+check-hold-buffers: $(BUILD)/6_final.def
+	python3 scripts/hold_buffers.py --def $< --report $(REPORTS)/hold_buffers.rpt
+
+check-hold-buffers-fault: $(BUILD)/6_final.def
+	mkdir -p $(BUILD)/fault
+	sed -E 's/^( *)- rebuffer([0-9]+) /\1- hold9\2 /' $< > $(BUILD)/fault/hold_buffers.def
+	if python3 scripts/hold_buffers.py --def $(BUILD)/fault/hold_buffers.def; then echo "planted fault passed"; exit 1; fi
+
 early: $(BUILD)/3_place.def
 	signoff run signoff/dre.toml --early $<
 
 signoff-quick:
 	signoff run signoff/dre.toml --only lock,design,bench
 
-ci: signoff-quick place timing picture check-floorplan check-floorplan-fault early
+# The whole sign-off takes about an hour and up to 30 GB, so it stays out of CI.
+signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def
+	signoff run signoff/dre.toml
+
+ci: signoff-quick place timing picture check-floorplan check-floorplan-fault early gds route-reports final-picture \
+    check-flow check-flow-fault check-skew check-skew-fault check-hold-buffers check-hold-buffers-fault
 
 clean:
 	rm -rf $(BUILD)

@@ -67,6 +67,38 @@ export SCAN_CHAINS = clk_smp 13 clk_mem 2 clk_ring 1
 export SCAN_OUT_GATE = sg13g2_and2_1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# PORT BUFFERS
+export PORT_BUFFER_CELL = sg13g2_buf_2
+
 # REPAIR
 # Hold into the SRAMs needs this margin on this kit.
 export HOLD_SLACK_MARGIN = 0.1
+
+# CLOCK TREE
+# The SRAM clock pins are held apart while the register trees are built, then get trees of their own whose lead
+# over the mean register arrival (slow corner) is the skew schedule's.
+export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock_detach.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/sram_clock_taps.tcl
+export CTS_CLUSTER_SIZE = 8   # the kit's fanout limit, clocks included
+export SRAM_READ_CLOCK_LEAD = 1.0
+export SRAM_WRITE_CLOCK_LEAD = 0.9
+export SRAM_CLOCK_LEAD_TOLERANCE = 0.05
+export SRAM_CLOCK_MAX_STEPS = 8
+export SRAM_CLOCK_ROOT_CELL = sg13g2_buf_8
+export SRAM_CLOCK_DELAY_CELL = sg13g2_buf_4
+
+# Repair waits for the tree, since port budgets count from the mean register arrival, which the constraints
+# only know once they are read again with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(FLOW_DIR)/flow.sdc
+
+# GLOBAL ROUTE
+export SKIP_ANTENNA_REPAIR = 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FILL
+# Plain fill cells only, since the decap cells break rule M1.b of this kit.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

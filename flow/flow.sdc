@@ -8,3 +8,8 @@ unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports {scan_mode scan_en}]
 set_false_path -to [get_ports {scan_out[*]}]
+
+# Functional mode cuts scan_in. The flow takes back the hold side of that cut, so that hold repair pads the first
+# register of each chain for shift mode. The setup side stays cut, since the 16 ns shift budget of scan_in is
+# longer than the functional periods.
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]

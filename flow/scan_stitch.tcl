@@ -113,7 +113,8 @@ proc placement_order {insts micron} {
     set along [expr {$strip % 2 ? -$x : $x}]
     lappend keyed [list $strip $along $inst]
   }
-  return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
+  # The sort is stable, so the strip, sorted last, is the major key.
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
 proc connect_port {block port net} {
@@ -195,3 +196,5 @@ utl::info FLW 923 "Stitched $chain scan chains"
 
 # The tie cells and buffers that held scan_out low now drive nothing.
 eliminate_dead_logic
+
+source [file join [file dirname [info script]] port_buffers.tcl]

@@ -32,3 +32,35 @@ the clock that binds. Area is the standard-cell area without the SRAMs.
      - not run
      - not run
      - 2.056 (placed)
+   * - `03 <03-scan-order.rst>`_ first global route
+     - global route, failed
+     - +0.71 (placement parasitics)
+     - 0.0
+     - +0.10 (repair target)
+     - 310,916 tracks
+     - not run
+     - not measured
+   * - `04 <04-first-route.rst>`_ first routed layout
+     - GDS
+     - +0.67
+     - 0.0
+     - -0.046 (shift, fast)
+     - 0
+     - 0 (router)
+     - 2.109
+   * - `05 <05-port-buffers.rst>`_ whole flow, sign-off timing
+     - GDS, sign-off timing
+     - +0.627 (sign-off)
+     - 0.0
+     - +0.005 (shift, fast, sign-off)
+     - 0
+     - 0 (router)
+     - 2.093
+   * - `06 <06-retimed-signoff.rst>`_ retimed RTL, full sign-off
+     - GDS, full sign-off
+     - +0.582 (sign-off)
+     - 0.0
+     - +0.051 (shift, fast, sign-off)
+     - 0
+     - 0 (router and KLayout)
+     - 2.060

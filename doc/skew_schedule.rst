@@ -1,0 +1,107 @@
+Skew schedule
+=============
+
+Every clock of ``dre`` reaches its registers through a balanced tree, and every
+SRAM clock pin is clocked early on purpose. Port B of each SRAM reads on
+clk_smp, and its access time takes most of the clk_smp period, so ``B_CLK``
+leads the registers to give the read data its time. Port A writes on clk_mem,
+and its data inputs ask for a long hold, so ``A_CLK`` leads the registers that
+launch that data. These leads are the only intended offsets. Everything else
+is held to the common limits on insertion delay and skew.
+
+Leads are measured against the mean register arrival of the pin's own clock.
+An arrival is taken midway between the early and the late edge, as the port
+budgets take it, and the SRAM pins and clock gates are not counted as
+registers. A positive lead means that the SRAM pin is clocked before the mean
+register.
+
+Targets
+-------
+
+The slow corner sets the targets.
+
+- ``B_CLK`` leads by 1.0 ns. The read access is 6.56 to 6.86 ns at the slow
+  corner, 7.2 ns with the 5% late derate. Without a lead, the read data would
+  reach the aligner's capture registers after the clk_smp period of 7.82 ns
+  less its 0.23 ns uncertainty. The lead gives the read path about 1.0 ns of
+  margin (1.00 ns in run 07) and takes it from the address and enable paths
+  into port B, which start at registers beside the macro and kept 3.96 ns.
+- ``A_CLK`` leads by 0.9 ns. ``A_DIN``, ``A_ADDR`` and the enables of port A
+  ask for up to 1.38 ns of hold at the slow corner and 0.64 ns at the fast one.
+  The lead covers most of this, so that few hold cells are needed, and the
+  writes keep over 5 ns of setup in the 10 ns clk_mem period.
+
+The SRAM trees scale with the register trees from corner to corner, so the
+typical and fast targets are the leads that the first routed tree gave at
+those corners (run 04), rounded to 0.05 ns. At the fast corner ``A_CLK`` leads
+by 0.40 ns only. The write hold there is 0.36 ns at the routed slews (0.64 ns
+at the slowest slews of the Liberty table), so the write ports met hold in
+run 07 with 0.20 ns to spare.
+
+.. csv-table:: Limits
+   :header: Name, Limit (ns), Applies to
+
+   insertion, 3.0, latest register arrival of each clock at each corner
+   skew, 0.6, spread of the register arrivals of each clock at each corner
+   offset, 0.15, routed lead of each SRAM clock pin against its target
+
+.. csv-table:: Scheduled leads over the mean register arrival (ns)
+   :header: Pin, Clock, Serves, Slow, Typical, Fast
+
+   gen_band[0].band_unit.gen_bank[0].memory.memory/B_CLK, clk_smp, read data into the aligner, 1.00, 0.65, 0.45
+   gen_band[0].band_unit.gen_bank[1].memory.memory/B_CLK, clk_smp, read data into the aligner, 1.00, 0.65, 0.45
+   gen_band[0].band_unit.gen_bank[2].memory.memory/B_CLK, clk_smp, read data into the aligner, 1.00, 0.65, 0.45
+   gen_band[1].band_unit.gen_bank[0].memory.memory/B_CLK, clk_smp, read data into the aligner, 1.00, 0.65, 0.45
+   gen_band[1].band_unit.gen_bank[1].memory.memory/B_CLK, clk_smp, read data into the aligner, 1.00, 0.65, 0.45
+   gen_band[1].band_unit.gen_bank[2].memory.memory/B_CLK, clk_smp, read data into the aligner, 1.00, 0.65, 0.45
+   gen_band[2].band_unit.gen_bank[0].memory.memory/B_CLK, clk_smp, read data into the aligner, 1.00, 0.65, 0.45
+   gen_band[2].band_unit.gen_bank[1].memory.memory/B_CLK, clk_smp, read data into the aligner, 1.00, 0.65, 0.45
+   gen_band[2].band_unit.gen_bank[2].memory.memory/B_CLK, clk_smp, read data into the aligner, 1.00, 0.65, 0.45
+   gen_band[0].band_unit.gen_bank[0].memory.memory/A_CLK, clk_mem, write hold from the writer, 0.90, 0.55, 0.40
+   gen_band[0].band_unit.gen_bank[1].memory.memory/A_CLK, clk_mem, write hold from the writer, 0.90, 0.55, 0.40
+   gen_band[0].band_unit.gen_bank[2].memory.memory/A_CLK, clk_mem, write hold from the writer, 0.90, 0.55, 0.40
+   gen_band[1].band_unit.gen_bank[0].memory.memory/A_CLK, clk_mem, write hold from the writer, 0.90, 0.55, 0.40
+   gen_band[1].band_unit.gen_bank[1].memory.memory/A_CLK, clk_mem, write hold from the writer, 0.90, 0.55, 0.40
+   gen_band[1].band_unit.gen_bank[2].memory.memory/A_CLK, clk_mem, write hold from the writer, 0.90, 0.55, 0.40
+   gen_band[2].band_unit.gen_bank[0].memory.memory/A_CLK, clk_mem, write hold from the writer, 0.90, 0.55, 0.40
+   gen_band[2].band_unit.gen_bank[1].memory.memory/A_CLK, clk_mem, write hold from the writer, 0.90, 0.55, 0.40
+   gen_band[2].band_unit.gen_bank[2].memory.memory/A_CLK, clk_mem, write hold from the writer, 0.90, 0.55, 0.40
+
+Trees
+-----
+
+The tree builder makes the register trees of clk_smp, clk_mem and clk_ring with
+the SRAM clock pins taken off their nets, in clusters of at most eight sinks
+(the kit's fanout limit) and with its skew bound to 0.3 ns. Each SRAM pin is
+then hung on a small tree of its own, one for the nine ``B_CLK`` pins and one
+for the nine ``A_CLK`` pins, fed from the clock port through a root buffer
+beside the register tree's root. The SRAM trees are built by the same tool and
+are balanced to within about 20 ps when built and 45 ps once routed.
+
+Their natural lead is short of the target (0.81 ns for ``B_CLK`` and 0.06 ns
+for ``A_CLK`` in run 07), so buffers are put at the root of the register tree
+until the lead at the slow corner is within half a buffer's delay (about 65 ps)
+of its target. A buffer at the root of the SRAM tree would move the lead the other
+way. The settings are ``SRAM_READ_CLOCK_LEAD`` and ``SRAM_WRITE_CLOCK_LEAD`` in
+the flow configuration, and the steps are in ``flow/sram_clock_detach.tcl``
+and ``flow/sram_clock_taps.tcl``.
+
+The added root buffers raise the insertion delay at the slow corner by about
+0.13 ns on clk_smp and 0.85 ns on clk_mem (run 07), which the 3.0 ns limit
+allows. Port budgets
+count from the mean register arrival, so they follow the tree and are not
+moved by the lead.
+
+Checking
+--------
+
+``make check-skew`` reads the routed DEF and the flow's extracted parasitics at
+the slow, typical and fast corners and writes ``reports/skew.rpt``. It reports
+for each clock the insertion delay and skew of its registers, and for each pin
+above its lead against the target, and it fails if any figure is outside the
+limits above. ``make check-skew-fault`` moves one target by 0.6 ns in a copy of
+this table and must see the check fail.
+
+The check uses the flow's own extraction, which has one set of wire values for
+all corners. Sign-off extracts each corner with its own values, so its leads
+can differ by a few picoseconds.
