@@ -188,14 +188,22 @@ early: $(BUILD)/3_place.def
 	signoff run signoff/dre.toml --early $<
 
 signoff-quick:
-	signoff run signoff/dre.toml --only lock,design,bench
+	signoff run signoff/dre.toml --only lock,design,bench,coverage,mutants
 
-# The whole sign-off takes about an hour and up to 30 GB, so it stays out of CI.
-signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def
+# NETLIST CHECKS
+# Equivalence, the chain flush and the four-state run take the routed layout.
+VERIFY_LAYOUT = $(BUILD)/6_final.def
+include tools/verify.mk
+
+# The whole sign-off takes about an hour and up to 30 GB, so it stays out of CI. The own checks run first.
+OWN_CHECKS := check-floorplan check-floorplan-fault check-flow check-flow-fault check-skew check-skew-fault \
+              check-hold-buffers check-hold-buffers-fault netlist-checks
+signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def $(OWN_CHECKS)
 	signoff run signoff/dre.toml
 
 ci: signoff-quick place timing picture check-floorplan check-floorplan-fault early gds route-reports final-picture \
-    check-flow check-flow-fault check-skew check-skew-fault check-hold-buffers check-hold-buffers-fault
+    check-flow check-flow-fault check-skew check-skew-fault check-hold-buffers check-hold-buffers-fault \
+    netlist-checks
 
 clean:
 	rm -rf $(BUILD)

@@ -22,10 +22,11 @@ export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 
 # OUTLINE
-# The outline follows the measured scan netlist. Margins are whole sites (0.48 um) across and whole rows
-# (3.78 um) up, so that the rows and tracks line up with the die.
+# The outline was derived from the measured scan netlist at RTL freeze and is fixed since. Margins are whole
+# sites (0.48 um) across and whole rows (3.78 um) up, so that the rows and tracks line up with the die.
 export OUTLINE_UTILIZATION = 0.65
 export OUTLINE_ASPECT = 1.25
+export OUTLINE_CORE = 2519.52 2007.18
 export OUTLINE_MARGIN_X = 24.96
 export OUTLINE_MARGIN_Y = 18.90
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl

@@ -36,6 +36,13 @@ set band_pitch [expr {round(sqrt($core_area / $::env(OUTLINE_ASPECT)) / $bands /
 set core_height [expr {$bands * $band_pitch}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 
+# Since RTL freeze the core is fixed, and the derivation above only reports what the netlist would ask for.
+if {[info exists ::env(OUTLINE_CORE)] && $::env(OUTLINE_CORE) ne ""} {
+  utl::info FLW 910 "Derived core [format {%.2f x %.2f} $core_width $core_height] um, frozen core $::env(OUTLINE_CORE) um"
+  lassign $::env(OUTLINE_CORE) core_width core_height
+  set band_pitch [expr {$core_height / $bands}]
+}
+
 set margin_x $::env(OUTLINE_MARGIN_X)
 set margin_y $::env(OUTLINE_MARGIN_Y)
 set die_width [expr {$core_width + 2 * $margin_x}]
