@@ -205,5 +205,9 @@ ci: signoff-quick place timing picture check-floorplan check-floorplan-fault ear
     check-flow check-flow-fault check-skew check-skew-fault check-hold-buffers check-hold-buffers-fault \
     netlist-checks
 
+# The README's picture is the routed layout's, reduced.
+doc/layout.png: $(BUILD)/6_final.png
+	magick $< -resize 900x -colors 64 -strip $@
+
 clean:
 	rm -rf $(BUILD)

@@ -263,3 +263,30 @@ count (about 13 on clk_smp, 2 on clk_mem and 1 on clk_ring). No chain crosses a
 clock, so no lockup latches are needed, and no chain ends on a synchroniser's
 first stage. Flops are swapped after the floorplan and stitched by location after
 global placement. ``reset_sync`` is bypassed by ``scan_mode``.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that fixed the session handshake and added the
+last bench cases for it. Coverage then stood at 99.9% of lines and 99.3% of
+branches, and the mutant check caught 28 of 30 and 18 of 20 in control logic.
+The scan netlist of the frozen RTL has 1.931 mm2 of cells (13,082 registers at
+the size of their scan twin) beside 1.356 mm2 of SRAM. At 65% starting
+utilization and 1.25:1 this gives the frozen outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core
+     - 2519.52 x 2007.18 um, 5.06 mm2
+   * - band row
+     - 669.06 um
+   * - die
+     - 2569.44 x 2044.98 um, 5.25 mm2
+
+The flow keeps this outline whatever a later netlist would ask for, and reports
+the size that the netlist would derive beside it. A later RTL change needs a
+reason from a report, a review or a failing test.
+

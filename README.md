@@ -1,0 +1,86 @@
+# Olearia-DRE
+
+Olearia-DRE is the Doppler and delay re-rendering engine of a GNSS
+record-and-playback test set. Each band buffers a recorded stream of 4-bit I/Q
+samples in three two-port SRAMs, reads it at a position that a second-order
+integrator moves every sample, interpolates with a fifth-order Farrow filter and
+rotates the carrier by the same delay, so that code and carrier stay consistent.
+It is one flat block, `dre`, in IHP SG13G2, with three bands, nine SRAMs, three
+asynchronous clocks (127.875 MHz datapath) and full scan. The RTL is frozen.
+
+![Routed layout of run 08](doc/layout.png)
+
+## Status
+
+The design is **not signed off**. The last whole sign-off run (run 07, on the
+layout of commit `68b2bc1`'s RTL and flow less the port-buffer fix) ended in
+SIGNOFF FAIL with two checks short, and every other check passed, DRC with the
+kit's extra rules and LVS included:
+
+- `electrical`: one input, `pb_valid[2]`, met logic with no buffer of its own.
+  The flow now buffers every signal port (run 08), and that layout is being
+  signed off again.
+- `crossings`: the internal synchronisers had no entries. The configuration now
+  lists them, and `--only crossings,structure` passes on the run-07 layout.
+
+Open items stand in [signoff/pending](signoff/pending).
+
+| Target | Limit | Measured (run 07, sign-off) |
+|---|---|---|
+| Setup, clk_smp and clk_mem, slow corner | 0.23 / 0.30 ns uncertainty, 5% OCV | +0.822 ns worst |
+| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.051 ns worst (fast) |
+| Insertion delay | 3.0 ns | 2.06 ns (clk_smp, slow) |
+| Skew outside the scheduled offsets | 0.6 ns a domain | 0.19 ns |
+| SRAM clock offsets | within 150 ps of the skew schedule | all 18 pins (own check) |
+| Outline | 1.25:1, 65% start, under 7 mm2 | 2569.44 x 2044.98 um, 5.25 mm2, 65.0% |
+| Placed cells | about 110,000 | 133,981 (117,508 logic cells synthesized) |
+| Hold-buffer area | under 2% of cell area | 0.36% (own check, run 08) |
+| Static IR drop | 3% a rail | 0.13% |
+| Throughput | 1 sample a clock a band | 1.000 (bench `workload`) |
+| Epoch-to-output latency | at most 24 clk_smp cycles | 22 (bench `latency`) |
+| DRC, LVS, antennas | none | none |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% / 99.3%; 93% and 90% |
+
+Five bands synthesized to 3.28 mm2 of scan-netlist cells, which puts the die at
+8.8 mm2, so the block is built with `NUM_BANDS` = 3 (run 01). Every figure above
+names its run in [runs/](runs/runs.rst).
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the sign-off command's lock, design, bench, coverage and mutant checks;
+the flow at full size through synthesis, floorplan, placement, clock trees,
+routing and GDS; the floorplan, flow, skew and hold-buffer checks, each also on
+a planted fault; an early sign-off of the constraints on the placed design; and
+the equivalence proof, chain flush and four-state check on the routed netlist.
+`make signoff` rebuilds everything from a clean checkout and runs the whole
+sign-off after the project's own checks (about an hour and 30 GB). Each stage
+reruns only when its inputs' content changes. `build/` holds every result and
+is never committed. `make doc/layout.png` redraws the picture above from the
+routed layout.
+
+The project needs:
+
+- the sign-off command `signoff`, which judges the design (only `SIGNOFF PASS`
+  is signed off);
+- the synthesis, layout, simulation and equivalence tools listed with their
+  versions and steps in [tools/](tools/README.rst), and OpenROAD-flow-scripts;
+- Verilator, OpenROAD (for pictures), KLayout, Python 3 and the IHP SG13G2 PDK.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `dre` |
+| `tb/`, `tests/` | top-level testbench, netlist benches, vector generator and its vectors |
+| `model/` | bit-exact reference model in Python |
+| `constraints/` | SDC for modes `func` and `shift` |
+| `flow/` | flow settings and the floorplan, grid, scan, clock and report scripts |
+| `tools/` | tool settings, synthesis script, versions and steps |
+| `scripts/` | own checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | interface specification, plan, design review, skew schedule, integration notes |
+| `runs/` | table and records of the runs |
