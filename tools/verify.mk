@@ -28,8 +28,8 @@ FAULT_CHAIN ?= 13
 FAULT_RTL ?= rtl/ring_node.sv
 FAULT_REGISTER ?= ring_out_data
 
-.PHONY: netlist-checks eqcheck eqcheck-fault scan-shift scan-shift-fault xcheck xcheck-fault xcheck-layout
-netlist-checks: eqcheck eqcheck-fault scan-shift scan-shift-fault xcheck xcheck-fault
+.PHONY: netlist-checks equivalence equivalence-fault scan-shift scan-shift-fault xcheck xcheck-fault xcheck-layout
+netlist-checks: equivalence equivalence-fault scan-shift scan-shift-fault xcheck xcheck-fault
 
 # LAYOUT NETLIST
 $(VERIFY_DIR)/layout.v: $(VERIFY_LAYOUT) scripts/write_netlist.tcl
@@ -77,14 +77,14 @@ $(EQ_DIR)/job.yaml: tools/eqcheck/dre.yaml.in
 EQ_INPUTS = $(EQ_DIR)/in/net.v $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/stages/hints.lec $(EQ_DIR)/job.yaml
 
 # Only exit 0 is a proof. Exit 1 is a difference, and 2 is no answer within the budget.
-eqcheck: $(EQ_INPUTS)
+equivalence: $(EQ_INPUTS)
 	cd "$$(realpath $(EQ_DIR))"; start=$$SECONDS; status=0; \
 	  $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || status=$$?; \
 	  grep -h "Verdict" run.log || tail -5 run.log; \
 	  echo "eqcheck: exit $$status after $$((SECONDS - start)) s"; \
 	  [ $$status -eq 0 ]
 
-eqcheck-fault: $(EQ_INPUTS)
+equivalence-fault: $(EQ_INPUTS)
 	rm -rf $(EQ_FAULT_DIR)
 	mkdir -p $(EQ_FAULT_DIR)/in
 	python3 scripts/plant_fault.py gate $(EQ_DIR)/in/net.v $(EQ_FAULT_DIR)/in/net.v \
