@@ -11,7 +11,7 @@ fault. The runs used 4 threads.
 
 .. code-block:: text
 
-   make eqcheck eqcheck-fault scan-shift scan-shift-fault xcheck xcheck-fault
+   make equivalence equivalence-fault scan-shift scan-shift-fault xcheck xcheck-fault
 
 Together with ``xcheck-layout`` they took 555 s, nearly all of it in the two
 proofs.
@@ -25,7 +25,7 @@ Results
    * - Check
      - Result
      - Time
-   * - ``eqcheck``, layout netlist against RTL
+   * - ``equivalence``, layout netlist against RTL
      - equivalent (exit 0), 232 outputs and 2,808 SRAM pins compared
      - 402 s, 2.5 GB
    * - ``scan-shift``, 128 bits through each chain
@@ -87,7 +87,7 @@ Faults
      - Planted fault
      - Outcome
      - Time
-   * - ``eqcheck-fault``
+   * - ``equivalence-fault``
      - ``gen_band[0].band_unit._40720_`` (NAND into ``rotator.cosine[2]``)
        made a NOR
      - not equivalent (exit 1), difference at ``dac_data[12]``
@@ -125,10 +125,10 @@ tree and 187 hold delay cells.
    * - Check
      - Placed
      - Routed
-   * - ``eqcheck``
+   * - ``equivalence``
      - equivalent, 402 s
      - equivalent, 362 s
-   * - ``eqcheck-fault``
+   * - ``equivalence-fault``
      - found at ``dac_data[12]``, 141 s
      - found at ``dac_data[0]``, 146 s
    * - ``scan-shift``
