@@ -24,19 +24,19 @@ The slow corner sets the targets.
   corner, 7.2 ns with the 5% late derate. Without a lead, the read data would
   reach the aligner's capture registers after the clk_smp period of 7.82 ns
   less its 0.23 ns uncertainty. The lead gives the read path about 1.0 ns of
-  margin (1.00 ns in run 07) and takes it from the address and enable paths
-  into port B, which start at registers beside the macro and kept 3.96 ns.
+  margin (1.10 ns in run 08) and takes it from the address and enable paths
+  into port B, which start at registers beside the macro and kept 4.26 ns.
 - ``A_CLK`` leads by 0.9 ns. ``A_DIN``, ``A_ADDR`` and the enables of port A
   ask for up to 1.38 ns of hold at the slow corner and 0.64 ns at the fast one.
   The lead covers most of this, so that few hold cells are needed, and the
-  writes keep over 5 ns of setup in the 10 ns clk_mem period.
+  writes keep 5.95 ns of setup in the 10 ns clk_mem period (run 08).
 
 The SRAM trees scale with the register trees from corner to corner, so the
 typical and fast targets are the leads that the first routed tree gave at
 those corners (run 04), rounded to 0.05 ns. At the fast corner ``A_CLK`` leads
 by 0.40 ns only. The write hold there is 0.36 ns at the routed slews (0.64 ns
 at the slowest slews of the Liberty table), so the write ports met hold in
-run 07 with 0.20 ns to spare.
+run 08 with 0.17 ns to spare.
 
 .. csv-table:: Limits
    :header: Name, Limit (ns), Applies to
@@ -76,21 +76,20 @@ the SRAM clock pins taken off their nets, in clusters of at most eight sinks
 then hung on a small tree of its own, one for the nine ``B_CLK`` pins and one
 for the nine ``A_CLK`` pins, fed from the clock port through a root buffer
 beside the register tree's root. The SRAM trees are built by the same tool and
-are balanced to within about 20 ps when built and 45 ps once routed.
+are balanced to within about 10 ps when built and 50 ps once routed.
 
-Their natural lead is short of the target (0.81 ns for ``B_CLK`` and 0.06 ns
-for ``A_CLK`` in run 07), so buffers are put at the root of the register tree
+Their natural lead is short of the target (0.82 ns for ``B_CLK`` and 0.13 ns
+for ``A_CLK`` in run 08), so buffers are put at the root of the register tree
 until the lead at the slow corner is within half a buffer's delay (about 65 ps)
-of its target. A buffer at the root of the SRAM tree would move the lead the other
-way. The settings are ``SRAM_READ_CLOCK_LEAD`` and ``SRAM_WRITE_CLOCK_LEAD`` in
-the flow configuration, and the steps are in ``flow/sram_clock_detach.tcl``
-and ``flow/sram_clock_taps.tcl``.
+of its target. A buffer at the root of the SRAM tree would move the lead the
+other way. The settings are ``SRAM_READ_CLOCK_LEAD`` and
+``SRAM_WRITE_CLOCK_LEAD`` in the flow configuration, and the steps are in
+``flow/sram_clock_detach.tcl`` and ``flow/sram_clock_taps.tcl``.
 
 The added root buffers raise the insertion delay at the slow corner by about
-0.13 ns on clk_smp and 0.85 ns on clk_mem (run 07), which the 3.0 ns limit
-allows. Port budgets
-count from the mean register arrival, so they follow the tree and are not
-moved by the lead.
+0.13 ns on clk_smp and 0.75 ns on clk_mem (run 08), which the 3.0 ns limit
+allows. Port budgets count from the mean register arrival, so they follow the
+tree and are not moved by the lead.
 
 Checking
 --------
@@ -103,5 +102,6 @@ limits above. ``make check-skew-fault`` moves one target by 0.6 ns in a copy of
 this table and must see the check fail.
 
 The check uses the flow's own extraction, which has one set of wire values for
-all corners. Sign-off extracts each corner with its own values, so its leads
-can differ by a few picoseconds.
+all corners. Sign-off scales the wire capacitance by 1.12 at the slow corner
+and by 0.88 at the fast one, which this check does not repeat, and it does not
+judge the leads itself.

@@ -53,3 +53,23 @@ The leads are set at the tree step with placement parasitics, to within half a
 buffer (about 65 ps) of their targets, and routing moved them by up to 60 ps
 more. The worst routed error is -0.101 ns (``B_CLK``, slow), within the 0.15 ns
 of the schedule but with less room than run 06 had.
+
+The full sign-off of this layout (run with ``--record``, 85 minutes, the DRC
+deck 5,011 s) passed 27 checks. Bench, coverage, mutants and the gate-level
+runs now pass on the mended RTL, and the reserved trajectory bits are listed.
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 384 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: pb_valid[2]
+   OPEN  crossings    4 of 7 items passed, 372 s
+           fail unlisted/func: 403 crossings with no [[crossing]] entry
+   figures: ... power_mw=199.81 period_ns=7.82 setup_slack_ns=0.82207 hold_slack_ns=0.051048
+   SIGNOFF FAIL dre (not signed off): 27 passed; failed: electrical; open: crossings
+
+Cause of the electrical miss: the placer leaves some ports without a buffer
+(``pb_valid[2]`` went straight to a NAND from placement on), and the port buffer
+step of run 05 only added buffers to the scan ports. It now gives a buffer to
+every signal port that lacks one of its own and keeps them all from repair.
+The crossings have since been given their ``[[crossing]]`` entries in the
+sign-off configuration. Both go into run 08.

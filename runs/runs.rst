@@ -64,3 +64,11 @@ the clock that binds. Area is the standard-cell area without the SRAMs.
      - 0
      - 0 (router and KLayout)
      - 2.060
+   * - `07 <07-final-signoff.rst>`_ hold side of scan_in only
+     - GDS, full sign-off
+     - +0.822 (sign-off)
+     - 0.0
+     - +0.051 (shift, fast, sign-off)
+     - 0
+     - 0 (router and KLayout)
+     - 2.051
