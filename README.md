@@ -12,33 +12,29 @@ asynchronous clocks (127.875 MHz datapath) and full scan. The RTL is frozen.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run (run 07, on the
-layout of commit `68b2bc1`'s RTL and flow less the port-buffer fix) ended in
-SIGNOFF FAIL with two checks short, and every other check passed, DRC with the
-kit's extra rules and LVS included:
+The design is **signed off**: the whole sign-off run on the layout of run 08,
+which `make` builds from the RTL and flow of commit `5175dd0` (the documents
+and CI have changed since, the design has not), ended in `SIGNOFF PASS` with
+29 checks passed, DRC with the kit's extra rules and LVS included. Its figures
+are recorded in [runs/signoff.csv](runs/signoff.csv) and the report lines in
+[runs/](runs/runs.rst). The one row left in [signoff/pending](signoff/pending)
+is the project's own note that the locked planned size (220,000 cells) is
+twice the requirements' 110,000.
 
-- `electrical`: one input, `pb_valid[2]`, met logic with no buffer of its own.
-  The flow now buffers every signal port (run 08), and that layout is being
-  signed off again.
-- `crossings`: the internal synchronisers had no entries. The configuration now
-  lists them, and `--only crossings,structure` passes on the run-07 layout.
-
-Open items stand in [signoff/pending](signoff/pending).
-
-| Target | Limit | Measured (run 07, sign-off) |
+| Target | Limit | Measured (run 08, sign-off) |
 |---|---|---|
-| Setup, clk_smp and clk_mem, slow corner | 0.23 / 0.30 ns uncertainty, 5% OCV | +0.822 ns worst |
+| Setup, clk_smp and clk_mem, slow corner | 0.23 / 0.30 ns uncertainty, 5% OCV | +0.784 ns worst |
 | Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.051 ns worst (fast) |
-| Insertion delay | 3.0 ns | 2.06 ns (clk_smp, slow) |
-| Skew outside the scheduled offsets | 0.6 ns a domain | 0.19 ns |
-| SRAM clock offsets | within 150 ps of the skew schedule | all 18 pins (own check) |
-| Outline | 1.25:1, 65% start, under 7 mm2 | 2569.44 x 2044.98 um, 5.25 mm2, 65.0% |
-| Placed cells | about 110,000 | 133,981 (117,508 logic cells synthesized) |
-| Hold-buffer area | under 2% of cell area | 0.36% (own check, run 08) |
-| Static IR drop | 3% a rail | 0.13% |
+| Insertion delay | 3.0 ns | 2.07 ns (clk_smp, slow) |
+| Skew outside the scheduled offsets | 0.6 ns a domain | 0.18 ns |
+| SRAM clock offsets | within 150 ps of the skew schedule | all 18 pins, worst 0.095 ns (own check) |
+| Outline | 1.25:1, 65% start, under 7 mm2 | 2569.44 x 2044.98 um, 5.25 mm2, 65.0% at freeze |
+| Placed cells | about 110,000 | 135,888 (117,508 logic cells synthesized) |
+| Hold-buffer area | under 2% of cell area | 0.36% (own check) |
+| Static IR drop | 3% a rail | 0.12% |
 | Throughput | 1 sample a clock a band | 1.000 (bench `workload`) |
 | Epoch-to-output latency | at most 24 clk_smp cycles | 22 (bench `latency`) |
-| DRC, LVS, antennas | none | none |
+| DRC, LVS, antennas, router | none | none |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% / 99.3%; 93% and 90% |
 
 Five bands synthesized to 3.28 mm2 of scan-netlist cells, which puts the die at
