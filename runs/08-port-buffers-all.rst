@@ -50,3 +50,45 @@ threads to the routed reports.
    * - Overflow, router violations
      - 0, 0
      - 0, 0
+
+The full sign-off of this layout ran with ``--record`` in 81 minutes (the DRC
+deck with the extra rules 4,819 s, LVS 1,143 s, RTL proof 1,315 s) and passed.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 289 s
+   PASS  crossings    10 of 10 items passed, 272 s
+   PASS  drc          3 of 3 items passed, 4819 s
+   figures: ... cell_area_um2=2.0707e+06 wire_length_um=5.9476e+06 power_mw=202.25 period_ns=7.82
+   setup_slack_ns=0.78426 hold_slack_ns=0.050874
+   SIGNOFF PASS dre: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Slow
+     - Typical
+     - Fast
+   * - Setup slack, func
+     - +0.784 ns
+     - +2.104 ns
+     - +2.696 ns
+   * - Setup slack, shift
+     - +13.516 ns
+     - +17.749 ns
+     - +20.065 ns
+   * - Hold slack, func and shift
+     - +0.238 ns
+     - +0.123 ns
+     - +0.051 ns
+
+Clock latency 2.073 ns, skew 0.175 ns, port skew 0.089 ns, clock slew 54 ps;
+202 mW on the workload at the typical corner and 0.120% (1.44 mV) of static
+drop from the assumed TopMetal2 feed points; no router or DRC marker. The
+figures are in ``runs/signoff.csv``.
+
+Not checked by sign-off: density (the run does not ask for it), the inside of
+the SRAMs (black boxes), glitch power, and the skew schedule's leads, which
+``make check-skew`` holds (all 54 within 0.1 ns of target). The stricter
+antenna deck of the kit's notes was not run.

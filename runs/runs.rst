@@ -72,3 +72,11 @@ the clock that binds. Area is the standard-cell area without the SRAMs.
      - 0
      - 0 (router and KLayout)
      - 2.051
+   * - `08 <08-port-buffers-all.rst>`_ a buffer at every port
+     - GDS, full sign-off, PASS
+     - +0.784 (sign-off)
+     - 0.0
+     - +0.051 (func and shift, fast, sign-off)
+     - 0
+     - 0 (router and KLayout)
+     - 2.071
