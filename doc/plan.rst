@@ -246,8 +246,9 @@ Power grid
 ----------
 
 - Metal1 rails under every row.
-- Metal5 horizontal straps over the whole core and across the SRAMs' Metal4
-  ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
+- Metal5 horizontal straps across the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!``
+  and ``VSS!`` pins. Straps on Metal5 over the logic as well blocked the via
+  stacks from Metal1 to TopMetal1, so the logic is fed from TopMetal1 directly.
 - TopMetal1 vertical straps, which are the block's supply pins.
 
 TopMetal2 belongs to the chip grid, and no signal or supply of this block uses
