@@ -38,7 +38,7 @@ set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_widt
 
 # Since RTL freeze the core is fixed, and the derivation above only reports what the netlist would ask for.
 if {[info exists ::env(OUTLINE_CORE)] && $::env(OUTLINE_CORE) ne ""} {
-  utl::info FLW 910 "Derived core [format {%.2f x %.2f} $core_width $core_height] um, frozen core $::env(OUTLINE_CORE) um"
+  utl::info FLW 905 "Derived core [format {%.2f x %.2f} $core_width $core_height] um, frozen core $::env(OUTLINE_CORE) um"
   lassign $::env(OUTLINE_CORE) core_width core_height
   set band_pitch [expr {$core_height / $bands}]
 }

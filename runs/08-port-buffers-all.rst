@@ -92,3 +92,8 @@ Not checked by sign-off: density (the run does not ask for it), the inside of
 the SRAMs (black boxes), glitch power, and the skew schedule's leads, which
 ``make check-skew`` holds (all 54 within 0.1 ns of target). The stricter
 antenna deck of the kit's notes was not run.
+
+``make ci`` from an empty build folder took 21 minutes on 8 threads (synthesis,
+layout to GDS, routed reports, the sign-off command's quick and early checks,
+the netlist checks and each planted fault), and gave the same DEF as this run,
+byte for byte.
