@@ -287,6 +287,13 @@ utilization and 1.25:1 this gives the frozen outline:
    * - die
      - 2569.44 x 2044.98 um, 5.25 mm2
 
+The frozen netlist has 120,649 standard cells as synthesized (the SRAMs not
+counted) and 135,888 placed cells after scan, clock trees, repair and hold
+buffers (run 08). That is the planned size of the three-band block. The
+requirements estimate about 110,000 placed cells for the block, and the
+limits' cell count of 220,000 is a ceiling at twice that estimate, against
+which synthesis may reach 1.5 times.
+
 The flow keeps this outline whatever a later netlist would ask for, and reports
 the size that the netlist would derive beside it. A later RTL change needs a
 reason from a report, a review or a failing test.

@@ -17,9 +17,7 @@ which `make` builds from the RTL and flow of commit `5175dd0` (the documents
 and CI have changed since, the design has not), ended in `SIGNOFF PASS` with
 29 checks passed, DRC with the kit's extra rules and LVS included. Its figures
 are recorded in [runs/signoff.csv](runs/signoff.csv) and the report lines in
-[runs/](runs/runs.rst). The one row left in [signoff/pending](signoff/pending)
-is the project's own note that the locked planned size (220,000 cells) is
-twice the requirements' 110,000.
+[runs/](runs/runs.rst). Nothing is listed in [signoff/pending](signoff/pending).
 
 | Target | Limit | Measured (run 08, sign-off) |
 |---|---|---|
@@ -29,7 +27,7 @@ twice the requirements' 110,000.
 | Skew outside the scheduled offsets | 0.6 ns a domain | 0.18 ns |
 | SRAM clock offsets | within 150 ps of the skew schedule | all 18 pins, worst 0.095 ns (own check) |
 | Outline | 1.25:1, 65% start, under 7 mm2 | 2569.44 x 2044.98 um, 5.25 mm2, 65.0% at freeze |
-| Placed cells | about 110,000 | 135,888 (117,508 logic cells synthesized) |
+| Placed cells | about 110,000 | 135,888 (run 08); 120,649 standard cells synthesized, SRAMs not counted (sign-off run 08) |
 | Hold-buffer area | under 2% of cell area | 0.36% (own check) |
 | Static IR drop | 3% a rail | 0.12% |
 | Throughput | 1 sample a clock a band | 1.000 (bench `workload`) |
