@@ -12,6 +12,7 @@ export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 THREADS ?= 8
 BUILD ?= build/dre
 REPORTS := $(BUILD)/reports
+HANDOFF_DIR ?= $(BUILD)/handoff
 
 include tools/tools.mk
 
@@ -70,8 +71,11 @@ $(BUILD)/synth/dre.v: $(BUILD)/synth/inputs.sha
 $(BUILD)/floorplan.sha: $(BUILD)/synth/dre.v FORCE
 	@scripts/stamp.sh $@ $< $(FLOOR_FILES) $(CONSTRAINTS) =$(BAND_ROWS)
 
+# The stock flow's results are removed, so the later stages' stamps go too, even where the new floorplan equals
+# the old one.
 $(BUILD)/2_floorplan.def: $(BUILD)/floorplan.sha
 	rm -rf $(ORFS_RESULTS) $(ORFS_REPORTS)
+	rm -f $(BUILD)/place.sha $(BUILD)/cts.sha $(BUILD)/route.sha $(BUILD)/timing.sha
 	$(ORFS) do-yosys do-1_synth do-floorplan
 	LAYOUT_IN=$(ORFS_RESULTS)/2_floorplan.odb LAYOUT_OUT=$@ $(PNR_COMMAND) flow/export_def.tcl > $(BUILD)/export_floorplan.log
 	mkdir -p $(REPORTS)
@@ -175,6 +179,36 @@ check-skew-fault: $(BUILD)/6_final.def
 	    > $(BUILD)/fault/skew.log 2>&1; then echo "planted fault passed"; exit 1; fi
 	grep FAIL $(BUILD)/fault/skew.rpt
 
+# SKEW AT THE SIGN-OFF CORNERS
+# The same leads with the hand-off parasitics: slow with maximum RC, typical, and fast with minimum RC. Each
+# corner is timed in a session of its own, as sign-off times it, and every corner runs before the check fails.
+SKEW_SPEF_slow ?= $(HANDOFF_DIR)/spef/slow_1p08V_125C.spef
+SKEW_SPEF_typ ?= $(HANDOFF_DIR)/spef/typ_1p20V_25C.spef
+SKEW_SPEF_fast ?= $(HANDOFF_DIR)/spef/fast_1p32V_m40C.spef
+SKEW_CORNER_DIR ?= $(REPORTS)/skew_corners
+skew_at_corners = mkdir -p $(2); failed=; \
+  for run in "slow $(SKEW_SPEF_slow)" "typ $(SKEW_SPEF_typ)" "fast $(SKEW_SPEF_fast)"; do \
+    set -- $$run; \
+    SKEW_CORNERS=$$1 SPEF_IN=$$2 SKEW_SCHEDULE=$(1) REPORT_OUT=$(2)/skew_$$1.rpt LAYOUT_IN=$(BUILD)/6_final.def \
+      $(PNR_COMMAND) scripts/skew_report.tcl > $(2)/skew_$$1.log 2>&1 \
+      || { failed="$$failed $$1"; tail -3 $(2)/skew_$$1.log; }; \
+    grep -v "PASS$$" $(2)/skew_$$1.rpt || true; \
+  done; \
+  [ -z "$$failed" ] || { echo "skew check failed at:$$failed"; false; }
+
+.PHONY: check-skew-corners check-skew-corners-fault
+check-skew-corners: $(BUILD)/6_final.def $(SKEW_SPEF_slow) $(SKEW_SPEF_typ) $(SKEW_SPEF_fast)
+	$(call skew_at_corners,doc/skew_schedule.rst,$(SKEW_CORNER_DIR))
+
+# The first A_CLK target at the fast corner moves from 0.40 to 1.00 ns, so only the fast session can see it.
+check-skew-corners-fault: $(BUILD)/6_final.def $(SKEW_SPEF_slow) $(SKEW_SPEF_typ) $(SKEW_SPEF_fast)
+	mkdir -p $(SKEW_CORNER_DIR)/fault
+	sed '0,/A_CLK, clk_mem,/s/\(A_CLK, clk_mem, [^,]*, [0-9.]*, [0-9.]*, \)[0-9.]*/\11.00/' doc/skew_schedule.rst \
+	  > $(SKEW_CORNER_DIR)/fault/skew_schedule.rst
+	if ( $(call skew_at_corners,$(SKEW_CORNER_DIR)/fault/skew_schedule.rst,$(SKEW_CORNER_DIR)/fault) ); then \
+	  echo "planted fault passed"; exit 1; fi
+	grep -q "^misses 1$$" $(SKEW_CORNER_DIR)/fault/skew_fast.rpt
+
 # Hold cells against their budget of standard-cell area.
 check-hold-buffers: $(BUILD)/6_final.def
 	python3 scripts/hold_buffers.py --def $< --report $(REPORTS)/hold_buffers.rpt
@@ -196,14 +230,18 @@ VERIFY_LAYOUT = $(BUILD)/6_final.def
 include tools/verify.mk
 
 # The whole sign-off takes about an hour and up to 30 GB, so it stays out of CI. The own checks run first.
+# The hand-off views are built first, since sign-off compares the committed ones with them.
 OWN_CHECKS := check-floorplan check-floorplan-fault check-flow check-flow-fault check-skew check-skew-fault \
-              check-hold-buffers check-hold-buffers-fault netlist-checks
-signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def $(OWN_CHECKS)
-	signoff run signoff/dre.toml
+              check-skew-corners check-skew-corners-fault check-hold-buffers check-hold-buffers-fault \
+              check-handoff-sdc check-handoff-sdc-fault check-views check-views-fault netlist-checks
+SIGNOFF_ARGS ?=
+signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def handoff $(OWN_CHECKS)
+	signoff run signoff/dre.toml $(SIGNOFF_ARGS)
 
 ci: signoff-quick place timing picture check-floorplan check-floorplan-fault early gds route-reports final-picture \
     check-flow check-flow-fault check-skew check-skew-fault check-hold-buffers check-hold-buffers-fault \
-    netlist-checks
+    handoff check-skew-corners check-skew-corners-fault check-handoff-sdc check-handoff-sdc-fault \
+    check-views check-views-fault netlist-checks
 
 # The README's picture is the routed layout's, reduced.
 doc/layout.png: $(BUILD)/6_final.png
@@ -211,3 +249,187 @@ doc/layout.png: $(BUILD)/6_final.png
 
 clean:
 	rm -rf $(BUILD)
+
+# HAND-OFF
+# Views of the signed-off layout for the chip, built from the routed database.
+HANDOFF_REPORTS := $(HANDOFF_DIR)/reports
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func shift
+FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
+FINAL_DEF := $(BUILD)/6_final.def
+FINAL_GDS := $(BUILD)/6_final.gds
+VIEW_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+LIBERTY_slow_1p08V_125C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                           $(SRAM_DIR)/lib/$(VIEW_SRAM)_slow_1p08V_125C.lib
+LIBERTY_typ_1p20V_25C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                         $(SRAM_DIR)/lib/$(VIEW_SRAM)_typ_1p20V_25C.lib
+LIBERTY_fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                           $(SRAM_DIR)/lib/$(VIEW_SRAM)_fast_1p32V_m55C.lib
+corner_liberty = $(foreach corner,$(1),$(corner) {$(LIBERTY_$(corner))})
+
+# The kit's extraction rules are nominal only. Maximum and minimum RC take every capacitance times these factors,
+# about the spread of the kit's maximum and minimum decks, and keep the nominal resistance.
+RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+RC_FACTORS := slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88
+
+HANDOFF_LAYOUT := $(HANDOFF_DIR)/layout/dre.odb $(HANDOFF_DIR)/layout/dre.def $(HANDOFF_DIR)/layout/dre.gds
+HANDOFF_LEF := $(HANDOFF_DIR)/lef/dre.lef
+HANDOFF_NETLISTS := $(HANDOFF_DIR)/netlist/dre.v $(HANDOFF_DIR)/netlist/dre.pg.v
+HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/spef/%.spef)
+HANDOFF_LIB := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lib/dre_%.lib)
+HANDOFF_SDC := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/sdc/dre_%.sdc)
+
+.PHONY: handoff handoff-spef handoff-lib handoff-sdc views check-handoff-sdc check-handoff-sdc-fault \
+        check-views check-views-fault
+handoff: $(HANDOFF_LAYOUT) $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
+handoff-spef: $(HANDOFF_SPEF)
+handoff-lib: $(HANDOFF_LIB)
+handoff-sdc: $(HANDOFF_SDC)
+
+# Stamps of pattern rules are kept, so that make goes by their content.
+.PRECIOUS: $(HANDOFF_DIR)/lib/%.sha $(HANDOFF_DIR)/sdc/%.sha
+
+$(HANDOFF_DIR)/layout.sha: $(BUILD)/6_final.def $(BUILD)/6_final.gds FORCE
+	@for file in $(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS); do \
+	  [[ -f $$file ]] || { echo "$$file is missing: build the layout with make gds"; exit 1; }; done
+	@scripts/stamp.sh $@ $(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS)
+
+$(HANDOFF_DIR)/layout/dre.%: $(HANDOFF_DIR)/layout.sha
+	mkdir -p $(@D)
+	cp $(filter %.$*,$(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS)) $@
+
+# ABSTRACT AND NETLISTS
+$(HANDOFF_DIR)/abstract.sha: $(HANDOFF_DIR)/layout.sha FORCE
+	@scripts/stamp.sh $@ $< flow/handoff/abstract.tcl flow/handoff/generated.tcl
+
+$(HANDOFF_LEF) $(HANDOFF_NETLISTS) &: $(HANDOFF_DIR)/abstract.sha
+	mkdir -p $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/netlist
+	LAYOUT_IN=$(FINAL_ODB) LEF_OUT=$(HANDOFF_LEF) NETLIST_OUT=$(HANDOFF_DIR)/netlist/dre.v \
+	  PG_NETLIST_OUT=$(HANDOFF_DIR)/netlist/dre.pg.v $(PNR_COMMAND) flow/handoff/abstract.tcl \
+	  > $(HANDOFF_DIR)/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
+
+# PARASITICS
+# One extraction with the kit's rules, written once for each corner that sign-off times.
+$(HANDOFF_DIR)/spef.sha: $(HANDOFF_DIR)/layout.sha FORCE
+	@scripts/stamp.sh $@ $< flow/handoff/extract.tcl $(RC_RULES) $(PLATFORM_DIR)/lef/sg13g2_tech.lef "=$(RC_FACTORS)"
+
+$(HANDOFF_SPEF) &: $(HANDOFF_DIR)/spef.sha
+	mkdir -p $(HANDOFF_DIR)/spef
+	LAYOUT_IN=$(FINAL_ODB) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef RC_RULES=$(RC_RULES) \
+	  SPEF_CORNERS="$(RC_FACTORS)" SPEF_DIR=$(HANDOFF_DIR)/spef $(PNR_COMMAND) flow/handoff/extract.tcl \
+	  > $(HANDOFF_DIR)/spef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/spef.log; exit 1; }
+
+# TIMING MODELS
+# One session for each corner, from the functional constraints without their driving cells. The report beside
+# each model gives the input slews and the clocks' insertion delays of that session.
+VIEW_MODE := func
+MODEL_FILES := flow/handoff/timing_model.tcl flow/handoff/generated.tcl flow/handoff/arrivals.tcl \
+               flow/clock_arrivals.tcl constraints/$(VIEW_MODE).sdc constraints/common.sdc
+$(HANDOFF_DIR)/lib/%.sha: $(HANDOFF_DIR)/spef.sha FORCE
+	@scripts/stamp.sh $@ $(HANDOFF_DIR)/layout.sha $< $(MODEL_FILES) $(LIBERTY_$*) =$(VIEW_MODE)
+
+$(HANDOFF_DIR)/lib/dre_%.lib: $(HANDOFF_DIR)/lib/%.sha $(HANDOFF_DIR)/spef/%.spef
+	mkdir -p $(HANDOFF_REPORTS)
+	CORNER=$* CORNER_LIBERTY="$(call corner_liberty,$*)" SDC_IN=constraints/$(VIEW_MODE).sdc LAYOUT_IN=$(FINAL_ODB) \
+	  SPEF_IN=$(HANDOFF_DIR)/spef/$*.spef LIBERTY_OUT=$@ REPORT_OUT=$(HANDOFF_REPORTS)/view_$*.rpt \
+	  $(PNR_COMMAND) flow/handoff/timing_model.tcl > $(HANDOFF_REPORTS)/view_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_REPORTS)/view_$*.log; exit 1; }
+	cat $(HANDOFF_REPORTS)/view_$*.rpt
+
+# MODE CONSTRAINTS
+# Each mode's SDC written out with plain values and objects, read with every corner loaded.
+$(HANDOFF_DIR)/sdc/%.sha: $(HANDOFF_DIR)/spef.sha FORCE
+	@scripts/stamp.sh $@ $(HANDOFF_DIR)/layout.sha $< flow/handoff/write_sdc.tcl flow/handoff/generated.tcl \
+	  constraints/$*.sdc constraints/common.sdc $(foreach corner,$(HANDOFF_CORNERS),$(LIBERTY_$(corner)))
+
+$(HANDOFF_DIR)/sdc/dre_%.sdc: $(HANDOFF_DIR)/sdc/%.sha $(HANDOFF_SPEF)
+	CORNER_LIBERTY="$(call corner_liberty,$(HANDOFF_CORNERS))" MODE=$* LAYOUT_IN=$(FINAL_ODB) \
+	  SPEF_DIR=$(HANDOFF_DIR)/spef SDC_OUT=$@ $(PNR_COMMAND) flow/handoff/write_sdc.tcl \
+	  > $(HANDOFF_DIR)/sdc/$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/sdc/$*.log; exit 1; }
+	if grep -n "^\s*source\b" $@; then echo "$@ sources another file"; exit 1; fi
+
+# Committed views, which sign-off compares with those just built.
+views: $(HANDOFF_LEF) $(HANDOFF_LIB)
+	mkdir -p views
+	cp $(HANDOFF_LEF) $(HANDOFF_LIB) views/
+
+# HAND-OFF CHECKS
+# A hand-off SDC must read without a message in a fresh session, source nothing, and time every check, corner and
+# path group as its mode's own SDC does.
+SDC_TIMING = CORNER_LIBERTY="$(call corner_liberty,$(HANDOFF_CORNERS))" LAYOUT_IN=$(FINAL_ODB) \
+             SPEF_DIR=$(HANDOFF_DIR)/spef $(PNR_COMMAND) flow/handoff/sdc_timing.tcl
+define check_handoff_sdc
+! grep -n "^\s*source\b" $(1)
+SDC_IN=$(1) REPORT_OUT=$(2).rpt $(SDC_TIMING) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+! sed -n '/^CONSTRAINTS /,/^CONSTRAINTS READ/p' $(2).log | grep -i "warning\|error"
+diff $(HANDOFF_REPORTS)/sdc_$(3).rpt $(2).rpt
+endef
+
+$(HANDOFF_REPORTS)/sdc_%.rpt: $(HANDOFF_DIR)/sdc/dre_%.sdc flow/handoff/sdc_timing.tcl
+	mkdir -p $(@D)
+	SDC_IN=constraints/$*.sdc REPORT_OUT=$@ $(SDC_TIMING) > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
+
+check-handoff-sdc: $(HANDOFF_MODES:%=$(HANDOFF_REPORTS)/sdc_%.rpt)
+	$(call check_handoff_sdc,$(HANDOFF_DIR)/sdc/dre_func.sdc,$(HANDOFF_REPORTS)/sdc_func_handoff,func)
+	$(call check_handoff_sdc,$(HANDOFF_DIR)/sdc/dre_shift.sdc,$(HANDOFF_REPORTS)/sdc_shift_handoff,shift)
+
+# Each planted fault must be refused: a sourced file, and one trajectory input given 1 ns less inside the block.
+check-handoff-sdc-fault: $(HANDOFF_REPORTS)/sdc_func.rpt
+	mkdir -p $(HANDOFF_DIR)/fault
+	{ echo "source constraints/common.sdc"; cat $(HANDOFF_DIR)/sdc/dre_func.sdc; } \
+	  > $(HANDOFF_DIR)/fault/sourced.sdc
+	if $(MAKE) --no-print-directory check-handoff-sdc-one SDC_FAULT=sourced; then \
+	  echo "planted source passed"; exit 1; fi
+	sed '/-max .*traj_data\[0\]/s/set_input_delay 3\.900000/set_input_delay 4.900000/' $(HANDOFF_DIR)/sdc/dre_func.sdc \
+	  > $(HANDOFF_DIR)/fault/budget.sdc
+	if $(MAKE) --no-print-directory check-handoff-sdc-one SDC_FAULT=budget; then \
+	  echo "planted budget passed"; exit 1; fi
+
+.PHONY: check-handoff-sdc-one
+check-handoff-sdc-one:
+	$(call check_handoff_sdc,$(HANDOFF_DIR)/fault/$(SDC_FAULT).sdc,$(HANDOFF_DIR)/fault/sdc_$(SDC_FAULT),func)
+
+# Each interface's worst setup and hold slack through the Liberty model, in a top that holds the block as one
+# cell, against the flat timing of the routed layout, at the slow and fast corners.
+# The model lumps each pin's wire into its capacitance, which the chip's driver then sees whole, where the flat
+# timing lets the wire's resistance shield part of it. That costs up to 35 ps on the long pass-through inputs.
+VIEW_CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+VIEW_TOLERANCE ?= 0.050
+$(HANDOFF_REPORTS)/flat_%.rpt: $(HANDOFF_DIR)/spef/%.spef $(HANDOFF_DIR)/layout.sha constraints/func.sdc \
+                               constraints/common.sdc flow/handoff/flat_ports.tcl flow/handoff/interfaces.tcl \
+                               flow/handoff/arrivals.tcl flow/clock_arrivals.tcl
+	mkdir -p $(@D)
+	CORNER=$* CORNER_LIBERTY="$(call corner_liberty,$*)" LAYOUT_IN=$(FINAL_ODB) SPEF_IN=$< REPORT_OUT=$@ \
+	  $(PNR_COMMAND) flow/handoff/flat_ports.tcl > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
+
+VIEW_MODEL_FILES := $(HANDOFF_DIR)/netlist/dre.v constraints/func.sdc constraints/common.sdc \
+                    flow/handoff/model_ports.tcl flow/handoff/interfaces.tcl flow/handoff/arrivals.tcl
+$(HANDOFF_REPORTS)/model_%.rpt: $(HANDOFF_DIR)/lib/dre_%.lib $(VIEW_MODEL_FILES)
+	CORNER=$* CORNER_LIBERTY="$(call corner_liberty,$*)" MODEL_IN=$< VIEW_REPORT=$(HANDOFF_REPORTS)/view_$*.rpt \
+	  NETLIST_IN=$(HANDOFF_DIR)/netlist/dre.v REPORT_OUT=$@ $(PNR_COMMAND) flow/handoff/model_ports.tcl \
+	  > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
+
+VIEW_REPORTS := $(foreach corner,$(VIEW_CHECK_CORNERS),$(HANDOFF_REPORTS)/flat_$(corner).rpt \
+                $(HANDOFF_REPORTS)/model_$(corner).rpt)
+check-views: $(VIEW_REPORTS)
+	status=0; for corner in $(VIEW_CHECK_CORNERS); do echo "$$corner"; \
+	  tclsh flow/handoff/compare_views.tcl $(HANDOFF_REPORTS)/flat_$$corner.rpt $(HANDOFF_REPORTS)/model_$$corner.rpt \
+	    $(VIEW_TOLERANCE) | tee $(HANDOFF_REPORTS)/views_$$corner.txt || status=1; done; exit $$status
+
+# A fast model written without the derates of its constraints must be refused.
+check-views-fault: $(HANDOFF_REPORTS)/flat_fast_1p32V_m40C.rpt $(HANDOFF_SPEF) $(VIEW_MODEL_FILES) $(MODEL_FILES)
+	mkdir -p $(HANDOFF_DIR)/fault
+	printf 'source constraints/$(VIEW_MODE).sdc\nset_timing_derate -early 1.0\nset_timing_derate -late 1.0\n' \
+	  > $(HANDOFF_DIR)/fault/$(VIEW_MODE).sdc
+	CORNER=fast_1p32V_m40C CORNER_LIBERTY="$(call corner_liberty,fast_1p32V_m40C)" \
+	  SDC_IN=$(HANDOFF_DIR)/fault/$(VIEW_MODE).sdc LAYOUT_IN=$(FINAL_ODB) \
+	  SPEF_IN=$(HANDOFF_DIR)/spef/fast_1p32V_m40C.spef LIBERTY_OUT=$(HANDOFF_DIR)/fault/dre.lib \
+	  REPORT_OUT=$(HANDOFF_DIR)/fault/view.rpt $(PNR_COMMAND) flow/handoff/timing_model.tcl \
+	  > $(HANDOFF_DIR)/fault/view.log 2>&1 || { tail -20 $(HANDOFF_DIR)/fault/view.log; exit 1; }
+	CORNER=fast_1p32V_m40C CORNER_LIBERTY="$(call corner_liberty,fast_1p32V_m40C)" \
+	  MODEL_IN=$(HANDOFF_DIR)/fault/dre.lib VIEW_REPORT=$(HANDOFF_DIR)/fault/view.rpt \
+	  NETLIST_IN=$(HANDOFF_DIR)/netlist/dre.v \
+	  REPORT_OUT=$(HANDOFF_DIR)/fault/model.rpt $(PNR_COMMAND) flow/handoff/model_ports.tcl \
+	  > $(HANDOFF_DIR)/fault/model.log 2>&1 || { tail -20 $(HANDOFF_DIR)/fault/model.log; exit 1; }
+	if tclsh flow/handoff/compare_views.tcl $(HANDOFF_REPORTS)/flat_fast_1p32V_m40C.rpt \
+	    $(HANDOFF_DIR)/fault/model.rpt $(VIEW_TOLERANCE); then echo "planted fault passed"; exit 1; fi
