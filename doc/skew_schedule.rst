@@ -115,28 +115,28 @@ lists its tree from the clock port down with the arrival at every stage.
 to 1.00 ns and must see the fast session fail.
 
 Every lead is within 0.15 ns of its target at every corner with these
-parasitics (run 10). The largest error is +0.106 ns, on ``A_CLK`` of band 1,
-bank 0 at the slow corner, and no lead moved by more than 0.026 ns from the
-flow's extraction.
+parasitics (run 10). The largest error is +0.107 ns, on ``A_CLK`` of band 2,
+bank 0 at the slow corner. The sign-off command's own parasitics of the same
+layout give every lead within 0.013 ns of these figures.
 
-.. csv-table:: Leads with the sign-off corners' parasitics, run 10 (ns)
+.. csv-table:: Leads with the hand-off parasitics of each sign-off corner, run 10 (ns)
    :header: Band, Bank, Pin, Slow, Error, Typical, Error, Fast, Error
 
-   0, 0, B_CLK, 0.982, -0.018, 0.615, -0.035, 0.409, -0.041
-   0, 1, B_CLK, 0.966, -0.034, 0.610, -0.040, 0.405, -0.045
-   0, 2, B_CLK, 0.967, -0.033, 0.611, -0.039, 0.405, -0.045
-   1, 0, B_CLK, 1.008, +0.008, 0.636, -0.014, 0.420, -0.030
-   1, 1, B_CLK, 1.000, 0.000, 0.630, -0.020, 0.418, -0.032
-   1, 2, B_CLK, 0.993, -0.007, 0.624, -0.026, 0.414, -0.036
-   2, 0, B_CLK, 1.012, +0.012, 0.637, -0.013, 0.421, -0.029
-   2, 1, B_CLK, 1.000, 0.000, 0.630, -0.020, 0.417, -0.033
-   2, 2, B_CLK, 1.001, +0.001, 0.628, -0.022, 0.416, -0.034
+   0, 0, B_CLK, 0.990, -0.010, 0.620, -0.030, 0.411, -0.039
+   0, 1, B_CLK, 0.975, -0.025, 0.616, -0.034, 0.408, -0.042
+   0, 2, B_CLK, 0.976, -0.024, 0.617, -0.033, 0.408, -0.042
+   1, 0, B_CLK, 1.010, +0.010, 0.636, -0.014, 0.419, -0.031
+   1, 1, B_CLK, 1.005, +0.005, 0.632, -0.018, 0.417, -0.033
+   1, 2, B_CLK, 0.998, -0.002, 0.626, -0.024, 0.415, -0.035
+   2, 0, B_CLK, 1.020, +0.020, 0.641, -0.009, 0.422, -0.028
+   2, 1, B_CLK, 1.013, +0.013, 0.636, -0.014, 0.419, -0.031
+   2, 2, B_CLK, 1.010, +0.010, 0.633, -0.017, 0.419, -0.031
    0, 0, A_CLK, 0.974, +0.074, 0.605, +0.055, 0.414, +0.014
-   0, 1, A_CLK, 0.953, +0.053, 0.599, +0.049, 0.411, +0.011
-   0, 2, A_CLK, 0.953, +0.053, 0.598, +0.048, 0.411, +0.011
-   1, 0, A_CLK, 1.006, +0.106, 0.631, +0.081, 0.430, +0.030
-   1, 1, A_CLK, 1.000, +0.100, 0.626, +0.076, 0.427, +0.027
-   1, 2, A_CLK, 0.974, +0.074, 0.609, +0.059, 0.418, +0.018
-   2, 0, A_CLK, 1.004, +0.104, 0.629, +0.079, 0.429, +0.029
-   2, 1, A_CLK, 0.998, +0.098, 0.625, +0.075, 0.426, +0.026
-   2, 2, A_CLK, 0.986, +0.086, 0.616, +0.066, 0.422, +0.022
+   0, 1, A_CLK, 0.949, +0.049, 0.596, +0.046, 0.409, +0.009
+   0, 2, A_CLK, 0.949, +0.049, 0.596, +0.046, 0.409, +0.009
+   1, 0, A_CLK, 1.002, +0.102, 0.628, +0.078, 0.428, +0.028
+   1, 1, A_CLK, 0.997, +0.097, 0.624, +0.074, 0.426, +0.026
+   1, 2, A_CLK, 0.973, +0.073, 0.608, +0.058, 0.417, +0.017
+   2, 0, A_CLK, 1.007, +0.107, 0.631, +0.081, 0.429, +0.029
+   2, 1, A_CLK, 1.000, +0.100, 0.626, +0.076, 0.426, +0.026
+   2, 2, A_CLK, 0.989, +0.089, 0.617, +0.067, 0.422, +0.022

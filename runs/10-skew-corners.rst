@@ -91,5 +91,9 @@ that pin, and the slow and typical sessions passed. A copy of the fast SPEF
 without the net ``clknet_leaf_7_sram_clk_mem`` was refused before any lead was
 measured.
 
-Not run: ``check-skew-corners`` is not yet part of ``make ci`` or of the checks
-before sign-off.
+The committed target reads the hand-off SPEF, which ``make handoff`` extracts
+from the same layout, and runs in ``make ci`` and before sign-off. Its figures
+are the ones in the skew schedule: every lead within 0.15 ns at every corner,
+the largest error +0.107 ns on ``A_CLK`` of band 2, bank 0 at the slow corner.
+The skew schedule's tree figures were not checked against sign-off, which does
+not judge the leads.
