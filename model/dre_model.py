@@ -187,6 +187,14 @@ class Tracker:
         return (self.t >> (FRACTION_BITS - 16)) & 0xFFFF
 
 
+def next_tail(tail, oldest_word, written=None):
+    """The published tail after one sample: a word toward the window's oldest
+    word, but never beyond the written count seen (None: no bound)."""
+    if oldest_word > tail and (written is None or tail < written):
+        return tail + 1
+    return tail
+
+
 def interpolate(window, mu, coefficients=COEFFICIENTS):
     """Farrow output y for one component; window is x[0..5] = samples m-2..m+3."""
     values = [sum(c * x for c, x in zip(row, window)) for row in coefficients]
@@ -359,7 +367,9 @@ class Sample:
             'traj_error'  trajectory error at this sample; the session ends
             'before_start' m - 2 < 0 (not counted, whatever the tail gives)
             'underflow'   oldest window word more than 24 words behind the
-                          ideal published tail (counted)
+                          published tail (counted)
+            'unwritten'   newest window word not below the written count
+                          seen (counted)
             'beyond_stream' window needs samples the given stream lacks
             'valid'
     """
@@ -390,6 +400,7 @@ class Sample:
     underflow: int = 0
     oldest_word: int = None
     newest_word: int = None
+    written: int = None
     tail: int = None
     tail_lag: int = None
 
@@ -406,10 +417,13 @@ class Sample:
 
 
 class Band:
-    """One band, one call of clock() per output sample (clk_smp edge)."""
+    """One band, one call of clock() per output sample (clk_smp edge).
+    written is the written count that the reader has seen, set by the caller
+    before each clock(); None means every word the window needs is written."""
 
-    def __init__(self, stream, ref=0, ratio=0, gain=GAIN_RESET, integrator=None):
+    def __init__(self, stream, ref=0, ratio=0, gain=GAIN_RESET, integrator=None, written=None):
         self.stream = list(stream)
+        self.written = written
         self.integrator = integrator if integrator is not None else Integrator()
         self.tracker = Tracker()
         self.ref = ref
@@ -423,6 +437,9 @@ class Band:
         the stream restarts at sample 0."""
         self.tracker.end()
         self.tail = 0
+
+    def publish_tail(self, oldest_word):
+        self.tail = next_tail(self.tail, oldest_word, self.written)
 
     def clock(self, epoch=None, delay=None):
         """Advance one sample. epoch: an Epoch (its sample index is not
@@ -471,11 +488,11 @@ class Band:
         sample.p = phase(sample.e, self.ratio)
         sample.c, sample.s = cordic(sample.p)
 
-        # window words, ideal tail
+        # window words, published tail
         sample.oldest_word = (sample.m - 2) // 4
         sample.newest_word = (sample.m + 3) // 4
-        if sample.oldest_word > self.tail:
-            self.tail += 1
+        sample.written = self.written
+        self.publish_tail(sample.oldest_word)
         sample.tail = self.tail
         sample.tail_lag = self.tail - sample.oldest_word
 
@@ -493,6 +510,9 @@ class Band:
             sample.status = "before_start"
         elif sample.tail_lag > GUARD_WORDS:
             sample.status = "underflow"
+            sample.underflow = 1
+        elif self.written is not None and sample.newest_word >= self.written:
+            sample.status = "unwritten"
             sample.underflow = 1
         elif sample.window is None:
             sample.status = "beyond_stream"

@@ -221,6 +221,49 @@ def check_trajectory_error(tracker_class):
     expect(samples[25].window == tuple(stream[5:11]), "stream restarted")
 
 
+def paused_samples(band_class, written=40, ahead=6400, back_to=15):
+    """A reader at one sample a clock runs more than a buffer past a stream
+    that stopped at `written` words, then steps back until the oldest word of
+    its window is `back_to`."""
+    one = model.ONE
+    reference = 3000
+    band = band_class([model.pack_sample(3, -2)] * (4 * written + 8), ref=reference, written=written)
+    delays = [reference * one] * (4 * written + ahead)
+
+    # back in steps of under 2048 samples, one a clock
+    place = 1 + len(delays)
+    delay = reference
+    while place > 4 * back_to + 2:
+        step = min(2000, place - (4 * back_to + 2))
+        delay += step + 1
+        delays.append(delay * one)
+        place -= step
+    delays.extend([delay * one] * 120)
+    return [band.clock(model.Epoch(0) if index == 0 else None, value) for index, value in enumerate(delays)]
+
+
+def check_paused_tail(samples, written=40, back_to=15):
+    tails = [sample.tail for sample in samples]
+    expect(max(tails) == written, f"published tail reaches {max(tails)}, written count {written}")
+    far = [sample for sample in samples if sample.newest_word >= written + 1536]
+    expect(far and all(sample.status == "unwritten" and sample.underflow for sample in far),
+           "a reader a buffer past the written count is not an underflow")
+
+    # back behind the stopped tail
+    back = [sample for sample in samples if sample.index > len(samples) - 200]
+    for sample in back:
+        if sample.oldest_word < written - model.GUARD_WORDS:
+            wanted = "underflow"
+        elif sample.newest_word >= written:
+            wanted = "unwritten"
+        else:
+            wanted = "valid"
+        expect(sample.status == wanted, f"sample {sample.index}, words {sample.oldest_word} to "
+                                        f"{sample.newest_word}, tail {sample.tail}: {sample.status}, not {wanted}")
+    expect(min(sample.oldest_word for sample in back) == back_to, "the reader did not step back far enough")
+    expect(any(sample.valid for sample in back), "no valid sample after the step back")
+
+
 def ring_packet(write, address, data, node=1, reserved=0):
     return [(write << 15) | (reserved << 12) | (node << 8) | address, data]
 
@@ -367,6 +410,15 @@ class ModelChecks(unittest.TestCase):
             error_limit = 2049 * model.ONE
 
         self.assertCheckFails(check_trajectory_error, Lenient)
+
+    def test_tail_stops_at_written_count(self):
+        check_paused_tail(paused_samples(model.Band))
+
+        class IdealTail(model.Band):
+            def publish_tail(self, oldest_word):
+                self.tail = model.next_tail(self.tail, oldest_word)
+
+        self.assertCheckFails(check_paused_tail, paused_samples(IdealTail))
 
     def test_ring(self):
         check_ring(model.RingNode())

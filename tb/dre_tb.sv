@@ -7,6 +7,7 @@ module dre_tb;
   localparam int GOLDEN_DEPTH = 1 << 18;
   localparam int SOURCE_WORDS = 4096;
   localparam int SOURCES = 8;
+  localparam int PATTERN_SOURCE = 8;           // the SRAM patterns, one table for a whole session
   localparam int SESSION_WORDS = 16384;
   localparam int HISTORY = 64;
   localparam int RING_QUEUE = 64;
@@ -119,6 +120,7 @@ module dre_tb;
   logic [159:0] script [0:SCRIPT_DEPTH-1];       // {cycle, op, a, b, c, data}
   logic [47:0]  golden [0:GOLDEN_DEPTH-1];       // {kind, m, I, Q}
   logic [31:0]  sources [0:SOURCES*SOURCE_WORDS-1];
+  logic [31:0]  patterns [0:SESSION_WORDS-1];
   string        test_name;
   real          smp_period;
 
@@ -354,6 +356,8 @@ module dre_tb;
     $readmemh({"tests/cases/", test_name, "_script.hex"}, script);
     $readmemh({"tests/cases/", test_name, "_golden.hex"}, golden);
     $readmemh("tests/cases/sources.hex", sources);
+    for (int word = 0; word < SESSION_WORDS; word++) patterns[word] = '0;
+    $readmemh("tests/cases/patterns.hex", patterns);
     if (script[0][127:120] == OP_END && script[0][159:128] == 0) begin
       $display("no script for run %s", test_name);
       $display("BENCH FAIL");
@@ -805,7 +809,10 @@ module dre_tb;
 
     if (stream_mode[band] == STREAM_RUN && (stream_limit[band] < 0 || stream_index[band] < stream_limit[band])) begin
       pb_valid[band] <= 1'b1;
-      pb_data[32*band +: 32] <= sources[stream_source[band] * SOURCE_WORDS + stream_index[band] % SOURCE_WORDS];
+      if (stream_source[band] == PATTERN_SOURCE)
+        pb_data[32*band +: 32] <= patterns[stream_index[band] % SESSION_WORDS];
+      else
+        pb_data[32*band +: 32] <= sources[stream_source[band] * SOURCE_WORDS + stream_index[band] % SOURCE_WORDS];
     end else begin
       pb_valid[band] <= 1'b0;
       mem_noise = shuffle(mem_noise);

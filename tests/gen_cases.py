@@ -4,7 +4,7 @@ import cmath
 import math
 import os
 import sys
-from collections import defaultdict
+from collections import defaultdict, deque
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
@@ -22,6 +22,13 @@ MEM_END = 16        # from a mem reset to dac_valid surely low
 RING_END = 28       # from a ring reset to dac_valid surely low
 LATENCY = model.LATENCY
 SETUP = 40          # first ring operation, after the bench has released the ring reset
+
+# WRITTEN COUNT, LOWEST BOUND (clk_smp cycles)
+WRITE_RATE = 0.75   # words a cycle, below the writer's 7.82 / 10
+SEEN_LATEST = 10    # from the edge that takes a word to the edge by which the reader has seen it
+WRITER_LAG = 12     # the writer's copy of the tail lags the reader's
+RESUME = 4          # from a lifted limit to the first word taken
+ROOM_WORDS = 1504
 
 # script operations, as in the bench
 OP_END = 0x00
@@ -188,9 +195,61 @@ def make_sources():
 SOURCE_TABLE = make_sources()
 
 
+# SRAM PATTERNS
+# Each pattern runs over 1536 words, so it writes every address of the three banks once. A lead-in word carries
+# stream samples 0 and 1, which no output shows, and a last word completes the window of the last pattern sample.
+PATTERN_SOURCE = 8
+BANK_WORDS = 512
+BUFFER_WORDS = 3 * BANK_WORDS
+PATTERNS = ("solid 0", "solid 1", "checkerboard", "inverse checkerboard", "address", "inverse address")
+GAIN_EXACT = 137    # with mu and phase 0, each output is its own 4-bit sample
+
+
+def location(word):
+    """(bank, address) of a stream word."""
+    return word % 3, (word // 3) % BANK_WORDS
+
+
+def pattern_word(pattern, word):
+    """The checkerboard alternates between neighbouring addresses, and the address pattern holds the word's bank
+    and address, 11 bits, three times over."""
+    bank, address = location(word)
+    if pattern.startswith("inverse "):
+        return ~pattern_word(pattern[len("inverse "):], word) & 0xFFFFFFFF
+    if pattern == "checkerboard":
+        return 0x55555555 if address % 2 == 0 else 0xAAAAAAAA
+    if pattern == "address":
+        identity = (bank << 9) | address
+        return (identity | (identity << 11) | (identity << 22)) & 0xFFFFFFFF
+    return 0xFFFFFFFF if pattern == "solid 1" else 0
+
+
+def make_patterns():
+    words = [0]
+    for index, pattern in enumerate(PATTERNS):
+        first = 1 + index * BUFFER_WORDS
+        words.extend(pattern_word(pattern, word) for word in range(first, first + BUFFER_WORDS))
+    return words + [0]
+
+
+def words_at():
+    """Pattern words by (bank, address), in the order written."""
+    table = defaultdict(list)
+    for word in range(1, len(PATTERN_TABLE) - 1):
+        table[location(word)].append(word)
+    return table
+
+
+PATTERN_TABLE = make_patterns()
+WORDS_AT = words_at()
+
+
 def session_stream(source):
     """Samples of a session from stream word 0 on, as the bench offers them."""
-    words = [SOURCE_TABLE[source][word % SOURCE_WORDS] for word in range(SESSION_WORDS)]
+    if source == PATTERN_SOURCE:
+        words = PATTERN_TABLE + [0] * (SESSION_WORDS - len(PATTERN_TABLE))
+    else:
+        words = [SOURCE_TABLE[source][word % SOURCE_WORDS] for word in range(SESSION_WORDS)]
     return model.words_to_stream(words)
 
 
@@ -263,8 +322,8 @@ class Case:
         self.add(cycle, "full", band)
 
     def room(self, cycle, band, words=None):
-        """With words, stop the stream that many words past the reader's tail; without, check that the stream
-        got there and pb_ready stays high."""
+        """With words, stop the stream that many words past the oldest word of the reader's window, where the
+        tail of a standing reader settles; without, check that the stream got there and pb_ready stays high."""
         self.add(cycle, "room", band, words)
 
     def steady(self, cycle, on):
@@ -332,6 +391,34 @@ class BandView:
         self.changed = {"saturation": None, "traj_error": None}
         self.room = None
 
+        # The model's tail takes the stream limit as the written count. The lowest count that the reader can
+        # have seen gives a second tail, and a guard decision or a room check that the two tails disagree on
+        # depends on crossing times that the bench does not fix.
+        self.limit = None
+        self.flow_from = None
+        self.taken_low = 0.0
+        self.seen_low = deque([0.0] * (SEEN_LATEST + 1), maxlen=SEEN_LATEST + 1)
+        self.tail_low = 0
+        self.oldest_word = 0
+
+    def start_flow(self, ready_at):
+        """A new session, whose writer surely takes words from ready_at on."""
+        self.ready_at = ready_at
+        self.flow_from = ready_at
+        self.taken_low = 0.0
+        self.seen_low.extend([0.0] * (SEEN_LATEST + 1))
+        self.tail_low = 0
+
+    def written_low(self, cycle):
+        """The lowest written count that the reader can have seen at this cycle, called once a cycle."""
+        if self.flow_from is not None and cycle >= self.flow_from:
+            cap = self.tail_low - WRITER_LAG + ROOM_WORDS
+            if self.limit is not None:
+                cap = min(cap, self.limit)
+            self.taken_low = max(self.taken_low, min(cap, self.taken_low + WRITE_RATE))
+        self.seen_low.append(self.taken_low)
+        return math.floor(self.seen_low[0])
+
 
 class Simulation:
     def __init__(self, case):
@@ -392,7 +479,7 @@ class Simulation:
         if restart:
             self.emit(cycle, OP_STREAM, view.band, STREAM_RESTART)
         view.phase = "starting" if view.enabled else "off"
-        view.ready_at = ready_at
+        view.start_flow(ready_at)
 
     # events
     def ring_word(self, cycle, command, data, gap, lone=False):
@@ -442,7 +529,7 @@ class Simulation:
                 self.fail(cycle, f"band {view.band}: enabled while its last session closes")
             view.clocked = True
             view.phase = "starting"
-            view.ready_at = cycle + READY
+            view.start_flow(cycle + READY)
         else:
             if view.phase == "off":
                 return
@@ -539,6 +626,8 @@ class Simulation:
                 view.known = view.model.integrator.R == 0 and view.model.integrator.A == 0
             if not view.clocked:
                 continue
+            written_low = view.written_low(cycle)
+            view.model.written = view.limit
             sample = view.model.clock(epochs.get(view.band))
             registered = cycle + LATENCY - 1
             if sample.saturation:
@@ -557,6 +646,12 @@ class Simulation:
                     self.window(cycle, view, cycle, registered)
                 self.end_session(cycle, view, registered, cycle + READY)
                 continue
+            view.oldest_word = sample.oldest_word
+            view.tail_low = model.next_tail(view.tail_low, sample.oldest_word, written_low)
+            guarded = sample.tail_lag > model.GUARD_WORDS
+            if sample.status != "before_start" and guarded != (view.tail_low - sample.oldest_word > model.GUARD_WORDS):
+                self.fail(cycle, f"band {view.band}: the guard decision at word {sample.oldest_word} depends on when "
+                                 f"the written count crosses (tail {view.tail_low} to {sample.tail})")
             # The bench never offers a word past the session's stream, so such a window must stay invalid.
             if sample.status == "beyond_stream" and sample.m + 3 < 4 * SESSION_WORDS:
                 self.fail(cycle, f"band {view.band}: the session reads beyond its stream")
@@ -565,10 +660,14 @@ class Simulation:
             strobe, start, entries = view.segment
             if registered != start + len(entries):
                 self.fail(cycle, f"band {view.band}: segment out of step")
-            kind = {"valid": KIND_WRITTEN, "beyond_stream": KIND_WRITTEN, "underflow": KIND_GUARD,
-                    "before_start": KIND_BEFORE}[sample.status]
+            kind = {"valid": KIND_WRITTEN, "beyond_stream": KIND_WRITTEN, "unwritten": KIND_WRITTEN,
+                    "underflow": KIND_GUARD, "before_start": KIND_BEFORE}[sample.status]
             data = model.pack_output(sample.I, sample.Q) if sample.I is not None else 0
             entries.append((kind, sample.m, data))
+
+    def settled(self, cycle, view):
+        if view.tail_low != view.model.tail:
+            self.fail(cycle, f"band {view.band}: the tail lies between {view.tail_low} and {view.model.tail}")
 
     def stream_op(self, cycle, band, mode, value):
         view = self.bands[band]
@@ -577,6 +676,12 @@ class Simulation:
                 self.fail(cycle, f"band {band}: source changed in a session")
             view.source = value
             view.model.stream = stream_of(value)
+        elif mode == STREAM_LIMIT:
+            view.limit = value
+        elif mode == STREAM_RUN:
+            view.limit = None
+            if view.flow_from is not None:
+                view.flow_from = max(view.flow_from, cycle + RESUME)
         self.emit(cycle, OP_STREAM, band, mode, value)
 
     def run(self):
@@ -630,13 +735,15 @@ class Simulation:
                     band, words = args
                     view = self.bands[band]
                     if words is not None:
-                        view.room = view.model.tail + words
-                        self.emit(cycle, OP_STREAM, band, STREAM_LIMIT, view.room)
+                        view.room = view.oldest_word + words
+                        self.stream_op(cycle, band, STREAM_LIMIT, view.room)
                     else:
+                        self.settled(cycle, view)
                         self.emit(cycle, OP_ROOM, band, 0, view.room)
                 elif kind == "full":
                     view = self.bands[args[0]]
-                    self.emit(cycle, OP_FULL, args[0], 0, view.model.tail + 1504)
+                    self.settled(cycle, view)
+                    self.emit(cycle, OP_FULL, args[0], 0, view.model.tail + ROOM_WORDS)
                 elif kind == "steady":
                     self.emit(cycle, OP_STEADY, 1 if args[0] else 0)
                 elif kind == "same":
@@ -687,6 +794,9 @@ def write_sources():
     for table in SOURCE_TABLE:
         lines.extend(f"{word:08x}" for word in table[:SOURCE_WORDS])
     with open(os.path.join(CASES, "sources.hex"), "w") as file:
+        file.write("\n".join(lines) + "\n")
+    lines = [HEADER] + [f"{word:08x}" for word in PATTERN_TABLE]
+    with open(os.path.join(CASES, "patterns.hex"), "w") as file:
         file.write("\n".join(lines) + "\n")
 
 
@@ -1073,8 +1183,81 @@ def wraps():
     case.load(EPOCH - 6, 1, delay_word(REF - 5.5), rate_word(-0.95), accel_word(0))
     case.load(EPOCH - 3, 2, delay_word(REF - 7.75), rate_word(-0.5), accel_word(0))
     case.epoch(EPOCH)
-    case.end(EPOCH + 12700)
+    long_pause(case, EPOCH + 12700)
     return case
+
+
+def long_pause(case, cycle):
+    """New sessions whose streams stop at a word limit, while the readers run on past it by more than the
+    buffer, band 2 by more than the word count's modulus. The tail must stop at the limit."""
+    limits = {0: 300, 1: 400, 2: 500}
+    for band in range(model.NUM_BANDS):
+        case.write(cycle + RING_STEP * band, CTRL(band), 0)
+    cycle += LAND + 60
+    for band, words in limits.items():
+        case.stream(cycle, band, STREAM_LIMIT, words)
+        case.write(cycle + 20 + RING_STEP * band, CTRL(band), 1)
+        case.record(band)
+    first = cycle + 20 + RING_STEP * model.NUM_BANDS + READY + 40
+    case.load(first - 20, 0, delay_word(REF), rate_word(0.0), accel_word(0))
+    case.load(first - 16, 1, delay_word(REF), rate_word(0.0), accel_word(0))
+    case.load(first - 12, 2, delay_word(REF - 0.5), rate_word(-0.99), accel_word(0))
+    case.mark(first - 1, "pause")
+    case.epoch(first)
+
+    # band 2 stands more than 12,288 samples past its stream while the stream resumes, then reads on
+    case.traj(first + 7690, 2, "rate", (1 << 48) - 1)
+    case.mark(first + 7699, "resume2")
+    case.epoch(first + 7700)
+    case.stream(first + 7700, 2, STREAM_RUN)
+    case.load(first + 12390, 2, rate=rate_word(0.0))
+    case.epoch(first + 12400)
+
+    # band 0 resumes while its reader runs on
+    case.mark(first + 7799, "resume0")
+    case.stream(first + 7800, 0, STREAM_RUN)
+
+    # Band 1 steps back in steps of 2000 samples, one an epoch, until the oldest word of its window is one word
+    # beyond the guard behind the stopped tail. Each step sample moves the read point by 1 - delta.
+    start = first + 8100
+    target = 4 * (limits[1] - model.GUARD_WORDS - 1) + 2
+    place = 1 + start - first
+    delay = REF
+    steps = 0
+    while place > target:
+        step = min(2000, place - target)
+        delay += step + 1
+        place -= step
+        case.traj(start - 1 + steps, 1, "delay", delay_word(delay))
+        case.epoch(start + steps)
+        steps += 1
+    case.mark(start - 1, "back1")
+    case.mark(start + 299, "resume1")
+    case.stream(start + 300, 1, STREAM_RUN)
+
+    cycle = first + 12900
+    for band in range(model.NUM_BANDS):
+        case.read(cycle + RING_STEP * band, UNDERFLOW(band))
+    case.end(cycle + 100)
+
+    def tail_held(simulation):
+        for view in simulation.bands:
+            words = limits[view.band]
+            starts = [index for index, (_, sample) in enumerate(view.samples) if sample.first]
+            session = [sample for _, sample in view.samples[starts[-1]:]]
+            held = [sample for sample in session if sample.tail == words]
+            past = max(sample.m for sample in held) - 4 * words
+            if past <= (12288 if view.band == 2 else 6144):
+                raise SystemExit(f"wraps: band {view.band}: the reader ran only {past} samples past the stream")
+            if not any(sample.tail > words for sample in session):
+                raise SystemExit(f"wraps: band {view.band}: the tail never moved on after the stream resumed")
+            print(f"wraps: band {view.band}: tail held at {words} words while the reader ran {past} samples past")
+            behind = {sample.oldest_word: sample.status for sample in held if sample.oldest_word < words}
+            if view.band == 1 and (behind.get(words - model.GUARD_WORDS - 1) != "underflow"
+                                   or behind.get(words - model.GUARD_WORDS) != "valid"):
+                raise SystemExit(f"wraps: band 1: the step back does not end on the guard ({behind})")
+
+    case.check(tail_held)
 
 
 def delaywrap():
@@ -1401,8 +1584,185 @@ def testmode():
     case.load(ready + READY + 10, 0, delay_word(REF - 4.0), rate_word(0.01), accel_word(0))
     case.load(ready + READY + 14, 1, delay_word(REF - 9.5), rate_word(-0.02), accel_word(0))
     case.epoch(ready + READY + 40)
-    case.end(ready + READY + 800)
+    sram_test(case, ready + READY + 800)
     return case
+
+
+def sram_test(case, cycle):
+    """The SRAM patterns through every band at one sample a clock, read once the buffer is full."""
+    for band in (0, 1):
+        case.write(cycle + RING_STEP * band, CTRL(band), 0)
+    cycle += LAND + 40
+    for band in range(model.NUM_BANDS):
+        case.stream(cycle, band, STREAM_SOURCE, PATTERN_SOURCE)
+        case.stream(cycle, band, STREAM_LIMIT, len(PATTERN_TABLE))
+        case.record(band)
+    ready = case.configure(cycle, REF, {band: (0, GAIN_EXACT, True) for band in range(model.NUM_BANDS)})
+
+    # the writer fills 1504 words before the first epoch
+    first = ready + READY + math.ceil(ROOM_WORDS / WRITE_RATE) + 100
+    for band in range(model.NUM_BANDS):
+        case.load(first - 20 + 4 * band, band, delay_word(REF), rate_word(0.0), accel_word(0))
+        case.full(first - 10 + band, band)
+    case.mark(first - 1, "sram")
+    case.epoch(first)
+
+    # Sample k shows stream sample k + 2, and the last pattern sample lies just before the last word.
+    last = first + LATENCY + 4 * (len(PATTERN_TABLE) - 1) - 3
+    case.end(last + 20)
+
+    def faults_seen(simulation):
+        sessions = []
+        for view in simulation.bands:
+            starts = [index for index, (_, sample) in enumerate(view.samples) if sample.first]
+            sessions.append(view.samples[starts[-1]:])
+        expected = [[(sample.I, sample.Q) for _, sample in session if sample.valid] for session in sessions]
+        if any(outputs != expected[0] for outputs in expected):
+            raise SystemExit("testmode: the bands differ on the SRAM patterns")
+        for line in sram_coverage(sessions[0]):
+            print(f"testmode: {line}")
+
+    case.check(faults_seen)
+
+
+def sram_coverage(session):
+    """Checks of the SRAM patterns on one band's expected outputs; raises when a cell, an address or a sampled
+    fault is not seen, else returns lines that report them."""
+    words = PATTERN_TABLE
+    valid = [(registered, sample) for registered, sample in session if sample.valid]
+    lines = []
+
+    # each 4-bit sample is its own output
+    c, s = model.cordic(0)
+    for byte in range(256):
+        i, q = model.unpack_sample(byte)
+        window = [model.pack_sample(0, 0)] * 2 + [byte] + [model.pack_sample(0, 0)] * 3
+        if output_of(window, 0, c, s, GAIN_EXACT) != (i, q):
+            raise SystemExit(f"testmode: sample {byte:#04x} does not pass unchanged with gain {GAIN_EXACT}")
+    if any(sample.mu or sample.p for _, sample in valid):
+        raise SystemExit("testmode: the SRAM patterns are read between samples or rotated")
+    lines.append(f"every 4-bit sample passes unchanged with mu 0, phase 0 and gain {GAIN_EXACT}")
+
+    # every pattern sample shown, every cell 0 and 1, every address its own value
+    shown = {sample.m for _, sample in valid}
+    missing = set(range(4, 4 * (len(words) - 1))) - shown
+    if missing:
+        raise SystemExit(f"testmode: {len(missing)} pattern samples are not shown, the first {min(missing)}")
+    ones = defaultdict(int)
+    zeros = defaultdict(int)
+    for word in range(1, len(words) - 1):
+        ones[location(word)] |= words[word]
+        zeros[location(word)] |= ~words[word] & 0xFFFFFFFF
+    if len(ones) != BUFFER_WORDS or any(value != 0xFFFFFFFF for value in list(ones.values()) + list(zeros.values())):
+        raise SystemExit("testmode: a cell of the SRAMs is not written as 0 and as 1")
+    passes = [words[1 + index * BUFFER_WORDS:1 + (index + 1) * BUFFER_WORDS] for index in range(len(PATTERNS))]
+    if not any(len(set(written)) == BUFFER_WORDS for written in passes):
+        raise SystemExit("testmode: no pattern gives every address a value of its own")
+    lines.append(f"{len(PATTERNS)} patterns over {BUFFER_WORDS} words: every cell read as 0 and as 1, "
+                 f"every address with its own value")
+
+    # sampled faults
+    readers = defaultdict(list)
+    for registered, sample in valid:
+        for word in range(sample.oldest_word, sample.newest_word + 1):
+            readers[word].append((registered, sample))
+    addresses = (0, 1, 2, 85, 170, 255, 256, 341, 426, 510, 511)
+    faults = []
+    for bank in range(3):
+        for address in addresses:
+            for bit in range(32):
+                for value in (0, 1):
+                    faults.append(("stuck-at", (bank, address, bit, value)))
+                    faults.append(("transition", (bank, address, bit, value)))
+        for address in (0, 85, 170, 341, 511):
+            for bit in range(9):
+                faults.append(("alias", (bank, address, address ^ (1 << bit))))
+        for pair in ((0, 511), (1, 510), (100, 400), (7, 263)):
+            faults.append(("alias", (bank,) + pair))
+    found = defaultdict(int)
+    total = defaultdict(int)
+    examples = {}
+    for kind, fault in faults:
+        total[kind] += 1
+        seen = fault_seen(kind, fault, readers)
+        if seen is None:
+            raise SystemExit(f"testmode: {kind} fault {fault} does not change the outputs")
+        found[kind] += 1
+        examples.setdefault(kind, (fault, seen))
+    for kind in total:
+        fault, (registered, expected, faulty) = examples[kind]
+        if kind == "alias":
+            name = f"bank {fault[0]}, addresses {fault[1]} and {fault[2]} select one row"
+        else:
+            change = f"stuck at {fault[3]}" if kind == "stuck-at" else "never " + ("rises" if fault[3] else "falls")
+            name = f"bank {fault[0]}, address {fault[1]}, bit {fault[2]} {change}"
+        lines.append(f"{found[kind]} of {total[kind]} {kind} faults seen, e.g. {name}: edge {registered} shows "
+                     f"{faulty} for {expected}")
+    return lines
+
+
+def output_of(window, mu, c, s, gain):
+    pairs = [model.unpack_sample(byte) for byte in window]
+    y_i, y_q = model.farrow([pair[0] for pair in pairs], [pair[1] for pair in pairs], mu)
+    return model.rotate(y_i, y_q, c, s, gain)
+
+
+def fault_seen(kind, fault, readers, leads=(ROOM_WORDS - 40, ROOM_WORDS)):
+    """(edge, expected, faulty) of the first output that the fault changes, or None. An alias is tried at the
+    least and the most that the writer can lead the tail by."""
+    bank, address = fault[:2]
+    cells = WORDS_AT[bank, address] + (WORDS_AT[bank, fault[2]] if kind == "alias" else [])
+    cells.sort()
+    found = None
+    for lead in leads if kind == "alias" else leads[:1]:
+        stored = stored_words(kind, fault, cells, lead)
+        seen = None
+        for word in cells:
+            for registered, sample in readers.get(word, []):
+                window = [(stored(position // 4, sample) >> (8 * (position % 4))) & 0xFF
+                          for position in range(sample.m - 2, sample.m + 4)]
+                faulty = output_of(window, sample.mu, sample.c, sample.s, sample.gain)
+                if faulty != (sample.I, sample.Q):
+                    seen = (registered, (sample.I, sample.Q), faulty)
+                    break
+            if seen:
+                break
+        if seen is None:
+            return None
+        found = found or seen
+    return found
+
+
+def stored_words(kind, fault, cells, lead):
+    """The value that the reader of a sample finds for a word, with the fault in the SRAM."""
+    words = PATTERN_TABLE
+    faulty = {}
+
+    # a stuck cell
+    if kind == "stuck-at":
+        bit, value = fault[2:]
+        faulty = {word: words[word] & ~(1 << bit) | (value << bit) for word in cells}
+
+    # a cell that keeps its value where it should rise (1) or fall (0); the first write is taken as done
+    elif kind == "transition":
+        bit, direction = fault[2:]
+        kept = None
+        for word in cells:
+            new = (words[word] >> bit) & 1
+            if kept is None or new != direction or kept == new:
+                kept = new
+            faulty[word] = words[word] & ~(1 << bit) | (kept << bit)
+
+    # two addresses on one row: a read finds the last word written to either, before the writer's count
+    else:
+        def aliased(word, sample):
+            if word not in cells:
+                return words[word]
+            written = min(len(words), sample.tail + lead)
+            return words[max(other for other in cells if other < written)]
+        return aliased
+
+    return lambda word, sample: faulty.get(word, words[word])
 
 
 RUNS = (workload, latency, resets, disable, jumps, wraps, delaywrap, saturation, underflow, ring, doppler, testmode)
