@@ -73,9 +73,9 @@ First review
      - ``saturation`` (both limits)
    * - R10. The 3% IR limit was not split between block and chip.
      - serious
-     - not adopted: the block is one level and owns the 3%; the drop is
-       measured from the block's TopMetal1 pins at assumed chip feed points,
-       and the integration notes give both
+     - the drop is measured from the block's TopMetal1 pins at assumed chip
+       feed points; the integration notes give the feed points as a
+       requirement on the chip's grid and the block's share of the 3% (1%)
      - sign-off ``ir`` with the stated sources
    * - R11. With 2.0 mm2 taken before scan, the die would reach 7.2 mm2.
      - minor

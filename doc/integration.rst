@@ -1,95 +1,339 @@
 Integration notes
 =================
 
-``dre`` is a hard block of 2575.68 x 2056.32 um with three bands, nine SRAMs and
-three asynchronous clocks. These notes give what the chip must provide around
-it. The ports and registers are specified in the interface specification, and
-the outline is derived in the implementation plan.
+``dre`` is a hard block of 2569.44 x 2044.98 um (5.25 mm2, fixed at RTL
+freeze) with three bands, nine SRAMs and three asynchronous clocks. These
+notes give what the chip must provide around it to place, power, clock, time
+and test it. The ports and registers are specified in the interface
+specification, and the outline is derived in the implementation plan. The
+views named here are built by ``make handoff`` from the signed-off layout.
 
-Pins
-----
+Placement and pins
+------------------
+
+The block is placed unrotated, with its origin at the lower-left corner of the
+die outline. The LEF abstract (``views/dre.lef``) gives every pin's shape.
+Signal pins are 0.2 x 0.72 um, on Metal2 along the north and south edges and
+on Metal3 along the east and west edges.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Pins
+     - Span (um)
    * - North
-     - ``pb_data``, ``pb_valid``, ``pb_ready`` above each band's macro columns,
-       ``clk_mem``, ``pt_out`` at the west end
+     - Metal2
+     - ``pt_out[135:0]``
+     - x 33.60 to 204.48
+   * - North
+     - Metal2
+     - ``clk_mem``
+     - x 244.80
+   * - North
+     - Metal2
+     - ``pb_data[95:0]``, ``pb_valid[2:0]``, ``pb_ready[2:0]``
+     - x 575.04 to 1776.00
    * - South
-     - ``pt_in`` at the west end
+     - Metal2
+     - ``pt_in[135:0]``
+     - x 24.96 to 201.60
    * - East
-     - ``dac_data``, ``dac_valid``, each band at its own row
+     - Metal3
+     - ``dac_data[71:0]``, ``dac_valid[2:0]``
+     - y 521.64 to 1721.16
    * - West
-     - ``traj_*``, ``ring_*``, ``clk_smp``, ``clk_ring``, resets, ``scan_*``
+     - Metal3
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``scan_mode``
+     - y 623.28 to 981.96
+   * - West
+     - Metal3
+     - ``clk_smp``, ``clk_ring``, ``rst_smp_n``, ``rst_mem_n``, ``rst_ring_n``
+     - y 1035.72 to 1051.68
+   * - West
+     - Metal3
+     - ``traj_data[63:0]``, ``traj_valid``, ``traj_epoch``, ``traj_ready``
+     - y 1062.60 to 1422.12
+   * - West
+     - Metal3
+     - ``ring_in_data[15:0]``, ``ring_in_valid``, ``ring_out_data[15:0]``,
+       ``ring_out_valid``
+     - y 1443.12 to 1470.84
 
-Signal pins are on Metal2 and Metal3. The block routes on Metal1 to TopMetal1
-and leaves TopMetal2 to the chip.
+The block routes on Metal1 to TopMetal1, and the abstract blocks all six
+layers over the whole outline. TopMetal2 is free for the chip's grid and
+wiring. Each pin has a buffer of its own inside the block.
+
+Power
+-----
+
+The supply pins are the TopMetal1 vertical straps: 33 for ``VDD`` and 40 for
+``VSS``, 2.2 um wide, from y = 18.68 to 2026.71 um. The SRAMs' ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` are joined to them inside the block through Metal5
+straps. No second supply is needed.
+
+The chip's grid must feed the straps from TopMetal2 straps running east to
+west at a pitch of 75.6 um for each net, with ``VSS`` at y = 32.50 um and
+``VDD`` at y = 70.30 um and then every 75.6 um, each joined by TopVia2 to every
+TopMetal1 strap of its own net that it crosses. These are the feed points at
+which the block's drop is measured.
+
+The static IR-drop limit of the requirements is 3% a rail, and the drops of
+the block and of the chip's grid above its pins add. The block takes 1% of the
+supply as its share, and the chip's grid must hold its own drop to the feed
+points within the rest of the chip's budget. From those feed points the block
+drops 0.12% (1.44 mV) on the workload's 202 mW at the typical corner (sign-off
+run 08). With a sparser feed the drop grows quickly, so a chip grid coarser
+than the pitch above must be analysed with the block.
+
+Clocks
+------
+
+Each clock pin drives one balanced tree. The chip's tree must reach each clock
+pin earlier than the neighbouring blocks' registers by the block's insertion
+delay below, so that the port budgets hold. The figures are the mean arrival
+at the block's registers and their spread, measured from an ideal edge at the
+pin with the hand-off parasitics (run 09). A driver at the pin adds its own
+delay, 0.05 to 0.15 ns for ``sg13g2_buf_4`` at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - clk_smp
+     - 7.82
+     - 1.950, spread 0.179
+     - 1.232, spread 0.099
+     - 0.825, spread 0.089
+   * - clk_mem
+     - 10.0
+     - 1.968, spread 0.098
+     - 1.246, spread 0.064
+     - 0.849, spread 0.047
+   * - clk_ring
+     - 40.0
+     - 1.103, spread 0.055
+     - 0.710, spread 0.047
+     - 0.489, spread 0.033
+
+The Liberty models carry the same trees as their clock tree paths. Every clock
+pin's latest register arrival is under the requirements' 3.0 ns. The SRAM
+clock pins are clocked early on purpose, by the leads in the skew schedule,
+and these leads are inside the block.
+
+The three clocks are asynchronous to each other. Each reset is asserted
+asynchronously and released through a two-flop synchroniser in its own domain,
+so a reset may come from any clock or from a pad. All three clocks must run
+while a reset is asserted.
 
 Timing at the boundary
 ----------------------
 
-Every input is assumed driven by ``sg13g2_buf_4`` and every output loaded with
-20 fF. Port delays count from the mean clock arrival at the block's registers,
-so the chip's clock tree must reach each clock pin with the latency that the
-neighbouring blocks see, and the block's own insertion delay is held to 3.0 ns
-to match them.
+Port budgets are the time outside the block, counted from the neighbours'
+clock edge, which is the chip's clock at the block's pin plus the insertion
+delay above. Every input is assumed driven by ``sg13g2_buf_4`` and every
+output loaded with 20 fF. The minimum delay of every budget is 0.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Clock
-     - Budget outside the block (ns)
-   * - playback
+     - Functional mode (ns)
+     - Shift mode (ns)
+   * - playback (``pb_*``)
      - clk_mem
      - 4.5 in and out
-   * - pass-through
+     - 16 in and out
+   * - pass-through (``pt_in``, ``pt_out``)
      - clk_mem
      - 5.0 in and out
-   * - band outputs
+     - 16 in and out
+   * - band outputs (``dac_*``)
      - clk_smp
      - 3.5 out
-   * - trajectory
+     - 16 out
+   * - trajectory (``traj_*``)
      - clk_smp
      - 3.9 in and out
-   * - register ring
+     - 16 in and out
+   * - register ring (``ring_*``)
      - clk_ring
      - 16 in and out
-   * - scan, in shift mode
-     - every clock at 40 ns
      - 16 in and out
+   * - scan chains (``scan_in``, ``scan_out``)
+     - each chain's own clock
+     - not used
+     - 16 in and out
+   * - ``scan_en``
+     - every clock
+     - held at 0
+     - 16 in
+   * - resets
+     - asynchronous
+     - within one period of their own clock
+     - within 40 ns
 
-The resets are asynchronous inputs. Each is synchronised inside the block and
-may come from any clock or from a pad. All three clocks must run while a reset
-is asserted.
+In shift mode every clock runs at 40 ns. The stand-alone SDC of each mode
+(``make handoff``, ``sdc/dre_func.sdc`` and ``sdc/dre_shift.sdc``) writes these
+budgets against a reference register of the block, and the Liberty models are
+written from the functional mode.
 
-Power
------
-
-The supply pins are the TopMetal1 vertical straps, ``VDD`` and ``VSS``. The
-SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to them inside the block
-through Metal5 straps. No second supply is needed.
-
-The static IR-drop limit of 3% a rail is the block's own. We measure it from
-the TopMetal1 pins, fed at the points where an assumed chip grid of TopMetal2
-straps crosses them. The chip's own drop in its TopMetal2 grid and above comes
-on top of ours, so the chip must budget its grid for the sum. The pitch of the
-assumed feed points and the measured drop are given in the sign-off
-configuration and in the runs record of the sign-off run.
+Timed through its Liberty model with these budgets, each interface gives the
+setup and hold slack of the flat layout within 45 ps at the slow and fast
+corners (run 09). The flat timing of the block credits each output with the
+clock path that its reference register shares with the launching register, up
+to 0.20 ns. The chip has no such credit, so the models leave it out, and the
+chip must time the outputs from the models.
 
 Test
 ----
 
-``scan_mode`` at 1 bypasses the reset synchronisers and ``scan_en`` at 1 opens
-every clock gate and selects the scan inputs. The 16 chains never cross a clock
-domain, so each chain can be shifted with its own clock at up to 25 MHz.
-``scan_out`` is zero while ``scan_mode`` is 0.
+The block has full scan in 16 chains, each on one clock, with its own
+``scan_in`` and ``scan_out`` pin. Chains never cross a clock domain, so no
+lockup latch is needed and each chain shifts on its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (registers)
+   * - 0 to 12
+     - clk_smp
+     - 907 or 908
+   * - 13 and 14
+     - clk_mem
+     - 348
+   * - 15
+     - clk_ring
+     - 589
+
+.. list-table::
+   :header-rows: 1
+
+   * - Control
+     - Functional mode
+     - Shift and capture
+   * - ``scan_mode``
+     - 0
+     - 1: the reset ports act directly on the registers, and ``scan_out``
+       gives the chains
+   * - ``scan_en``
+     - 0
+     - 1 to shift, 0 to capture; 1 also opens every clock gate
+   * - resets
+     - asynchronous, synchronised
+     - held high while shifting
+
+``scan_out`` is zero while ``scan_mode`` is 0. At the shift period of 40 ns a
+full load of the longest chain takes 908 cycles, 36.3 us.
 
 SRAMs
 -----
 
 The nine ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros have their BIST ports tied
 inactive, so the chip cannot test them through BIST. Their clock pins are on
-scheduled offsets of the block's clock trees, given in the skew schedule.
+scheduled offsets of the block's clock trees. ``B_CLK`` leads the clk_smp
+registers by 1.00, 0.65 and 0.45 ns and ``A_CLK`` leads the clk_mem registers
+by 0.90, 0.55 and 0.40 ns at the slow, typical and fast corners. The routed
+leads are within 0.11 ns of these targets at every corner with the hand-off
+parasitics (the skew schedule, run 10).
+
+The SRAMs are tested in production with functional patterns through the
+playback stream and the datapath. Every band runs the procedure at the same
+time, each on its own three SRAMs, in functional mode or with ``scan_mode`` at
+1, and with ``scan_en`` at 0.
+
+1. Write CTRL = 0 for the band and wait 2 us.
+2. Write RATIO_LO = RATIO_HI = 0, GAIN = 137 and REF = R (any value), then
+   CTRL = 1.
+3. Offer the pattern stream of 9,218 words whenever ``pb_ready`` is high: a
+   word 0, the six patterns below, and a last word 0. The source must not
+   pause while ``pb_ready`` is high.
+4. Wait until ``pb_ready`` falls with 1,504 words taken, about 1,510 clk_mem
+   cycles.
+5. Load delay R with a zero fraction, rate 0 and acceleration 0, with an epoch
+   at clk_smp edge E.
+6. Check the outputs k = 0 to 36,866 at edges E + 22 + k. Each must be valid,
+   with I and Q equal to the high and the low nibble of stream sample k + 2, as
+   12-bit signed values.
+
+Word w of the stream is written to bank ``w mod 3`` at address
+``(w div 3) mod 512``, so each pattern writes every one of the band's 1,536
+addresses once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - Stream words
+     - Word at bank b, address a
+   * - solid 0
+     - 1 to 1,536
+     - ``0x00000000``
+   * - solid 1
+     - 1,537 to 3,072
+     - ``0xFFFFFFFF``
+   * - checkerboard
+     - 3,073 to 4,608
+     - ``0x55555555`` at even a, ``0xAAAAAAAA`` at odd a
+   * - inverse checkerboard
+     - 4,609 to 6,144
+     - complement of the checkerboard
+   * - address
+     - 6,145 to 7,680
+     - v, v shifted left by 11 and v shifted left by 22, ORed into 32 bits,
+       with v = 512 b + a
+   * - inverse address
+     - 7,681 to 9,216
+     - complement of the address pattern
+
+A ratio of 0 gives a phase of 0, and an integer delay gives a zero fraction,
+so the interpolator passes the sample at the window's centre and the rotator
+does not turn it. With a gain from 129 to 145 every one of the 256 sample
+values comes out unchanged (below 129 rounding merges values, and the reset
+gain of 34,953 scales them). The test takes about 30,500 clk_mem cycles
+(305 us): 1,504 clk_mem cycles of fill, then 36,889 clk_smp cycles of reading.
+
+It finds a cell stuck at 0 or at 1, a cell that cannot rise or cannot fall,
+two addresses of a bank that select one row, reads of the wrong address, and
+faults on the read path and the bank and window selects. In the reference
+model, every injected fault of these kinds in band 0's SRAMs changed the
+expected outputs (2,112 stuck-at, 2,112 transition and 147 address faults).
+It does not test retention beyond about 47 us, coupling between physically
+neighbouring cells (the checkerboard is logical, and the macro's bit order is
+not used), coupling that needs a descending address order, port A's read data,
+port B's write path, the BIST ports and the bit mask, or any speed margin
+beyond the functional clocks. The bench's ``testmode`` run performs the
+procedure on all three bands and compares every output with the model.
+
+Hand-off set
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - File under ``build/dre/handoff``
+   * - GDS, routed database and DEF
+     - ``layout/dre.gds``, ``layout/dre.odb``, ``layout/dre.def``
+   * - LEF abstract
+     - ``lef/dre.lef`` (committed as ``views/dre.lef``)
+   * - Liberty models
+     - ``lib/dre_slow_1p08V_125C.lib``, ``lib/dre_typ_1p20V_25C.lib``,
+       ``lib/dre_fast_1p32V_m40C.lib`` (committed under ``views/``)
+   * - netlist
+     - ``netlist/dre.v``, and ``netlist/dre.pg.v`` with supply connections
+   * - SPEF
+     - ``spef/slow_1p08V_125C.spef`` (maximum RC), ``spef/typ_1p20V_25C.spef``,
+       ``spef/fast_1p32V_m40C.spef`` (minimum RC)
+   * - SDC
+     - ``sdc/dre_func.sdc``, ``sdc/dre_shift.sdc``
+
+The database is the layout tool's own. Other tools read the DEF.

@@ -158,8 +158,13 @@ keeps a guard of 32 words behind the tail. The first word accepted in a session
 is word 0.
 
 The reader publishes its tail, the oldest word its window still needs, but never
-a tail beyond the written count that it has seen. The published tail moves
-forward only, at most one word a clk_smp cycle.
+a tail beyond the written count that it has seen, so the tail may name the
+first word not yet written. On every sample of a session after its first epoch,
+underflows included, the tail moves one word toward the oldest word of the
+current window while it is below both that word and the written count seen. It
+never moves back. A stream that stops therefore holds the tail at the written
+count, however far the read point runs on, and the reader's underflow test
+(see Validity and underflow) uses that tail when the stream resumes.
 
 Trajectory
 ----------
@@ -227,8 +232,10 @@ on a step, adds one to the band's saturation count.
 The delay of sample k is ``d(k) = floor(D / 2^32)`` (20.32), taken from the
 integrator after the edge of sample k. Sample 0 of an epoch takes the loaded
 values; sample k takes the values after k steps. A field that is not loaded at
-an epoch takes its normal step at that edge. While a band is disabled its
-integrator holds its state.
+an epoch takes its normal step at that edge. The integrator runs on the free
+clock, so it keeps stepping while its band is disabled. A controller that
+re-enables a band should therefore load every field at the first epoch after
+the enable.
 
 Read point
 ----------
