@@ -139,7 +139,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 
 # CHECKS
 .PHONY: check-floorplan check-floorplan-fault check-flow check-flow-fault check-skew check-skew-fault \
-        check-hold-buffers check-hold-buffers-fault early signoff-quick signoff ci clean
+        check-hold-buffers check-hold-buffers-fault check-model check-model-fault early signoff-quick signoff ci clean
 check-floorplan: $(BUILD)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --outline $(REPORTS)/outline.txt
 
@@ -218,6 +218,24 @@ check-hold-buffers-fault: $(BUILD)/6_final.def
 	sed -E 's/^( *)- rebuffer([0-9]+) /\1- hold9\2 /' $< > $(BUILD)/fault/hold_buffers.def
 	if python3 scripts/hold_buffers.py --def $(BUILD)/fault/hold_buffers.def; then echo "planted fault passed"; exit 1; fi
 
+# The model's self-checks, and the committed vectors against a fresh run of their generator.
+MODEL_CASES := $(BUILD)/cases
+compare_cases = for file in $(1)/*.hex; do cmp $$file $(2)/$$(basename $$file) || exit 1; done
+
+check-model:
+	python3 model/test_model.py
+	rm -rf $(MODEL_CASES)
+	mkdir -p $(MODEL_CASES)
+	GEN_CASES_DIR=$(MODEL_CASES) python3 tests/gen_cases.py > $(BUILD)/gen_cases.log
+	$(call compare_cases,$(MODEL_CASES),tests/cases)
+
+check-model-fault: check-model
+	rm -rf $(BUILD)/fault/cases
+	mkdir -p $(BUILD)/fault/cases
+	cp tests/cases/*.hex $(BUILD)/fault/cases/
+	sed -i '2s/^./f/' $(BUILD)/fault/cases/wraps_golden.hex
+	if ( $(call compare_cases,$(MODEL_CASES),$(BUILD)/fault/cases) ); then echo "planted fault passed"; exit 1; fi
+
 early: $(BUILD)/3_place.def
 	signoff run signoff/dre.toml --early $<
 
@@ -231,14 +249,14 @@ include tools/verify.mk
 
 # The whole sign-off takes about an hour and up to 30 GB, so it stays out of CI. The own checks run first.
 # The hand-off views are built first, since sign-off compares the committed ones with them.
-OWN_CHECKS := check-floorplan check-floorplan-fault check-flow check-flow-fault check-skew check-skew-fault \
+OWN_CHECKS := check-model check-model-fault check-floorplan check-floorplan-fault check-flow check-flow-fault check-skew check-skew-fault \
               check-skew-corners check-skew-corners-fault check-hold-buffers check-hold-buffers-fault \
               check-handoff-sdc check-handoff-sdc-fault check-views check-views-fault netlist-checks
 SIGNOFF_ARGS ?=
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def handoff $(OWN_CHECKS)
 	signoff run signoff/dre.toml $(SIGNOFF_ARGS)
 
-ci: signoff-quick place timing picture check-floorplan check-floorplan-fault early gds route-reports final-picture \
+ci: signoff-quick check-model check-model-fault place timing picture check-floorplan check-floorplan-fault early gds route-reports final-picture \
     check-flow check-flow-fault check-skew check-skew-fault check-hold-buffers check-hold-buffers-fault \
     handoff check-skew-corners check-skew-corners-fault check-handoff-sdc check-handoff-sdc-fault \
     check-views check-views-fault netlist-checks
