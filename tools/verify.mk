@@ -24,12 +24,20 @@ XCHECK_DIR = $(VERIFY_DIR)/xcheck
 
 # Faults planted by the *-fault targets
 FAULT_GATE ?=
+FAULT_GATE_REGISTER ?= capture_bus.first_stage[5]
+FAULT_GATE_OUTPUT ?= pt_out[5]
 FAULT_CHAIN ?= 13
 FAULT_RTL ?= rtl/ring_node.sv
 FAULT_REGISTER ?= ring_out_data
+SESSION_FAULT_RTL ?= rtl/band_session.sv
+SESSION_FAULT_REGISTER ?= writer_state
+NUM_GATED ?= 3
 
-.PHONY: netlist-checks equivalence equivalence-fault scan-shift scan-shift-fault xcheck xcheck-fault xcheck-layout
-netlist-checks: equivalence equivalence-fault scan-shift scan-shift-fault xcheck xcheck-fault
+.PHONY: xcheck-gate-fault
+.PHONY: netlist-checks equivalence equivalence-fault scan-shift scan-shift-fault xcheck xcheck-fault \
+        xcheck-session-fault xcheck-layout
+netlist-checks: equivalence equivalence-fault scan-shift scan-shift-fault xcheck xcheck-fault xcheck-session-fault \
+                xcheck-gate-fault
 
 # LAYOUT NETLIST
 $(VERIFY_DIR)/layout.v: $(VERIFY_LAYOUT) scripts/write_netlist.tcl
@@ -84,20 +92,23 @@ equivalence: $(EQ_INPUTS)
 	  echo "eqcheck: exit $$status after $$((SECONDS - start)) s"; \
 	  [ $$status -eq 0 ]
 
-# eqcheck refuses a faulty netlist with exit 1 (a difference found) or 2 (no proof either way); both keep
-# the check from passing, which is what this target shows. Exit 0 or a crash fails it.
+# The buffer that drives the D pin of a pass-through register becomes an inverter. That register's D logic
+# is two buffers from pt_in and pt_out shows it one edge later, so eqcheck refutes the netlist with a short
+# trace from reset. Only exit 1 with the difference at FAULT_GATE_OUTPUT passes. A NAND deep in the
+# datapath ended as exit 2 (no answer), which shows nothing about the check.
 equivalence-fault: $(EQ_INPUTS)
 	rm -rf $(EQ_FAULT_DIR)
 	mkdir -p $(EQ_FAULT_DIR)/in
 	python3 scripts/plant_fault.py gate $(EQ_DIR)/in/net.v $(EQ_FAULT_DIR)/in/net.v \
-	  $(if $(FAULT_GATE),--instance '$(FAULT_GATE)')
+	  $(if $(FAULT_GATE),--instance '$(FAULT_GATE)',--drives-register '$(FAULT_GATE_REGISTER)')
 	cp -rl $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/ref.v.boxes $(EQ_DIR)/in/stages $(EQ_FAULT_DIR)/in/
 	cp $(EQ_DIR)/job.yaml $(EQ_FAULT_DIR)/
 	cd "$$(realpath $(EQ_FAULT_DIR))"; start=$$SECONDS; status=0; \
 	  $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || status=$$?; \
 	  grep -h "Verdict" run.log || tail -5 run.log; \
 	  echo "eqcheck-fault: exit $$status after $$((SECONDS - start)) s"; \
-	  [ $$status -eq 1 ] || [ $$status -eq 2 ] || { echo "eqcheck-fault: the planted gate was not refused"; exit 1; }
+	  [ $$status -eq 1 ] && grep -qF "Found difference for PO: $(FAULT_GATE_OUTPUT) " run.log \
+	  || { echo "eqcheck-fault: no difference found at $(FAULT_GATE_OUTPUT)"; exit 1; }
 
 # SCAN SHIFT
 $(SCAN_DIR)/chains.f: $(VERIFY_DIR)/layout.v $(SCAN_REPORT) scripts/scan_chains.py
@@ -123,26 +134,62 @@ scan-shift-fault: $(SCAN_DIR)/chains.f $(VERIFY_DIR)/layout.v $(VERIFY_DIR)/cell
 	  || { echo "scan-shift-fault: the broken chain $(FAULT_CHAIN) was not found alone"; exit 1; }
 
 # RESET X CHECK
+# The bench runs the idle engine and then traffic with each reset pulsed alone, and reads the outputs and
+# the session and handshake state of the RTL. The layout netlist keeps none of those names, so its run
+# reads the outputs alone (PORTS_ONLY).
 XCHECK_BENCH = tb/netlist/xcheck_tb.sv $(BENCH_MODELS)
+XCHECK_LINES = "^rst_\|^phase\|X seen\|^state\|gate closed\|XCHECK"
 
 xcheck: $(RTL_FILES) tb/netlist/xcheck_tb.sv
 	mkdir -p $(XCHECK_DIR)
 	$(SIM) $(XCHECK_BENCH) $(RTL_FILES) --top xcheck_tb > $(XCHECK_DIR)/sim.log 2>&1 \
-	  || { tail -20 $(XCHECK_DIR)/sim.log; exit 1; }
-	grep -h "X seen\|last X\|^XCHECK" $(XCHECK_DIR)/sim.log
+	  || { grep -h $(XCHECK_LINES) $(XCHECK_DIR)/sim.log || tail -20 $(XCHECK_DIR)/sim.log; exit 1; }
+	grep -h $(XCHECK_LINES) $(XCHECK_DIR)/sim.log
 
 xcheck-fault: $(RTL_FILES) tb/netlist/xcheck_tb.sv
 	mkdir -p $(XCHECK_DIR)
 	python3 scripts/plant_fault.py reset $(FAULT_RTL) $(XCHECK_DIR)/$(notdir $(FAULT_RTL)) --register $(FAULT_REGISTER)
 	status=0; $(SIM) $(XCHECK_BENCH) $(patsubst $(FAULT_RTL),$(XCHECK_DIR)/$(notdir $(FAULT_RTL)),$(RTL_FILES)) \
 	  --top xcheck_tb > $(XCHECK_DIR)/fault.log 2>&1 || status=$$?; \
-	  grep -h "X seen\|last X\|XCHECK" $(XCHECK_DIR)/fault.log || true; \
-	  [ $$status -eq 1 ] && grep -q "XCHECK FAIL: [0-9]* outputs" $(XCHECK_DIR)/fault.log \
+	  grep -h "X seen in\|X seen:\|XCHECK" $(XCHECK_DIR)/fault.log || true; \
+	  [ $$status -eq 1 ] && grep -q "XCHECK FAIL: [1-9][0-9]* outputs" $(XCHECK_DIR)/fault.log \
+	  && grep -q "^$(FAULT_REGISTER): X seen" $(XCHECK_DIR)/fault.log \
 	  || { echo "xcheck-fault: the missing reset of $(FAULT_REGISTER) was not found"; exit 1; }
+
+# A register of the writer's session state without its reset must show as unknown state.
+SESSION_FAULT_DIR = $(XCHECK_DIR)/session_fault
+SESSION_FAULT_COPY = $(SESSION_FAULT_DIR)/$(notdir $(SESSION_FAULT_RTL))
+
+xcheck-session-fault: $(RTL_FILES) tb/netlist/xcheck_tb.sv
+	mkdir -p $(SESSION_FAULT_DIR)
+	python3 scripts/plant_fault.py reset $(SESSION_FAULT_RTL) $(SESSION_FAULT_COPY) --register $(SESSION_FAULT_REGISTER)
+	status=0; $(SIM) $(XCHECK_BENCH) $(patsubst $(SESSION_FAULT_RTL),$(SESSION_FAULT_COPY),$(RTL_FILES)) \
+	  --top xcheck_tb > $(SESSION_FAULT_DIR)/sim.log 2>&1 || status=$$?; \
+	  grep -h "X seen in\|X seen:\|XCHECK" $(SESSION_FAULT_DIR)/sim.log || true; \
+	  [ $$status -eq 1 ] && grep -q "XCHECK FAIL: [0-9]* outputs and [1-9][0-9]* state" $(SESSION_FAULT_DIR)/sim.log \
+	  && grep -q "^state X seen: .*\.$(SESSION_FAULT_REGISTER) (" $(SESSION_FAULT_DIR)/sim.log \
+	  || { echo "xcheck-session-fault: the missing reset of $(SESSION_FAULT_REGISTER) was not found"; exit 1; }
+
+# A datapath clock gate whose test enable is stuck at 1 keeps a disabled band's clock running, which the bench's
+# gate check must see.
+GATE_FAULT_DIR = $(XCHECK_DIR)/gate_fault
+GATE_FAULT_RTL = rtl/dre_band.sv
+
+xcheck-gate-fault: $(RTL_FILES) tb/netlist/xcheck_tb.sv
+	mkdir -p $(GATE_FAULT_DIR)
+	sed '/datapath_gate (/,/);/s/\.test_enable (scan_en)/.test_enable (1'"'"'b1)/' $(GATE_FAULT_RTL) \
+	  > $(GATE_FAULT_DIR)/$(notdir $(GATE_FAULT_RTL))
+	! cmp -s $(GATE_FAULT_RTL) $(GATE_FAULT_DIR)/$(notdir $(GATE_FAULT_RTL))
+	status=0; $(SIM) $(XCHECK_BENCH) $(patsubst $(GATE_FAULT_RTL),$(GATE_FAULT_DIR)/$(notdir $(GATE_FAULT_RTL)),$(RTL_FILES)) \
+	  --top xcheck_tb > $(GATE_FAULT_DIR)/sim.log 2>&1 || status=$$?; \
+	  grep -h "gate closed\|XCHECK" $(GATE_FAULT_DIR)/sim.log || true; \
+	  [ $$status -eq 1 ] && grep -q "XCHECK FAIL: $(NUM_GATED) gated clocks ran" $(GATE_FAULT_DIR)/sim.log \
+	  || { echo "xcheck-gate-fault: the open clock gates were not found"; exit 1; }
 
 # The same bench on the layout netlist, whose gates pass on X where the RTL may hide it.
 xcheck-layout: $(VERIFY_DIR)/layout.v $(VERIFY_DIR)/cells.v tb/netlist/xcheck_tb.sv
 	mkdir -p $(XCHECK_DIR)
-	$(SIM) $(XCHECK_BENCH) $(VERIFY_DIR)/cells.v $(VERIFY_DIR)/layout.v --top xcheck_tb \
-	  > $(XCHECK_DIR)/layout.log 2>&1 || { tail -20 $(XCHECK_DIR)/layout.log; exit 1; }
-	grep -h "X seen\|last X\|^XCHECK" $(XCHECK_DIR)/layout.log
+	$(SIM) -DPORTS_ONLY $(XCHECK_BENCH) $(VERIFY_DIR)/cells.v $(VERIFY_DIR)/layout.v --top xcheck_tb \
+	  > $(XCHECK_DIR)/layout.log 2>&1 \
+	  || { grep -h $(XCHECK_LINES) $(XCHECK_DIR)/layout.log || tail -20 $(XCHECK_DIR)/layout.log; exit 1; }
+	grep -h $(XCHECK_LINES) $(XCHECK_DIR)/layout.log
