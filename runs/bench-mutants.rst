@@ -78,7 +78,9 @@ the specification reaches it (none of these is proved):
        no port shows it. A bench check on the gated clock would have to reach
        inside the design, which the design check refuses (``bench/inside``).
        The sign-off command sets aside a mutant that shows only through a clock
-       gate's test pin, but its proof ran out of time on this one.
+       gate's test pin, but its proof ran out of time on this one. The own
+       four-state run checks the gated clocks, and fails on this change
+       (``make xcheck-gate-fault``).
 
 Mutants 96 (the first-epoch reference compare) and 103 (the high part of the
 position counter) survived an earlier draw and were killed by stronger cases in
@@ -102,8 +104,10 @@ fail ``testmode`` at that word's sample on every band, and nowhere else:
 
 Known weaknesses of the checks around the bench:
 
-- The four-state reset run keeps every band disabled, so a missing reset in the
-  session handshake's writer state is not caught by it.
+- The four-state reset run (``make xcheck``) now also runs every band in
+  traffic with each reset alone, and finds a missing reset of the writer's
+  session state, but only from power-up: 37 of 100 registers tried without
+  their reset still go unseen (the netlist checks' record lists them).
 - The generator does not know when the written count crosses. The model takes
   the stream limit as the written count, which gives the highest tail, and the
   generator keeps a second tail from the lowest count that the reader can have

@@ -25,18 +25,63 @@ def replace_pin(text, match, pin, net):
 
 
 # GATE
-# A two-input NAND that drives a register's D pin becomes a NOR, which differs whenever its inputs do.
-def flip_gate(text, instance):
-    cells = list(instances(text))
-    d_nets = {pins.get("D") for _, cell, _, pins in cells if "SCD" in pins}
+# A gate is replaced by its opposite: a two-input NAND by a NOR, which differs whenever its inputs do, and a
+# buffer by an inverter or back. The gate is named, or found as the driver of a register's D pin or of an
+# output port, or else is the first NAND that drives a D pin.
+OPPOSITE = [
+    (re.compile(r"sg13g2_nand2_(\d+)$"), "sg13g2_nor2_%s", {}),
+    (re.compile(r"sg13g2_buf_(\d+)$"), "sg13g2_inv_%s", {"X": "Y"}),
+    (re.compile(r"sg13g2_inv_(\d+)$"), "sg13g2_buf_%s", {"Y": "X"}),
+]
+
+
+def opposite(cell):
+    for pattern, replacement, pins in OPPOSITE:
+        match = pattern.match(cell)
+        if match:
+            return replacement % match.group(1), pins
+    return None, None
+
+
+def driver_of(cells, net):
     for match, cell, name, pins in cells:
-        if cell != "sg13g2_nand2_1":
-            continue
-        if (instance and name == instance) or (not instance and pins.get("Y") in d_nets):
-            start = match.start(1)
-            print("gate %s: sg13g2_nand2_1 to sg13g2_nor2_1, output %s" % (name, pins["Y"]))
-            return text[:start] + "sg13g2_nor2_1" + text[start + len(cell):]
-    sys.exit("no NAND gate found to flip")
+        if any(pin in OUTPUT_PINS and pin_net == net for pin, pin_net in pins.items()):
+            return match, cell, name, pins
+    sys.exit("nothing drives %s" % net)
+
+
+def flip_gate(text, instance, register, port):
+    cells = list(instances(text))
+    if instance:
+        found = [cell for cell in cells if cell[2] == instance]
+        if not found:
+            sys.exit("no instance %s" % instance)
+        target = found[0]
+    elif register:
+        flops = [pins for _, _, name, pins in cells
+                 if "D" in pins and (name == register or name.startswith(register + "$"))]
+        if len(flops) != 1:
+            sys.exit("%d registers named %s" % (len(flops), register))
+        target = driver_of(cells, flops[0]["D"])
+    elif port:
+        target = driver_of(cells, port)
+    else:
+        d_nets = {pins.get("D") for _, _, _, pins in cells if "SCD" in pins}
+        found = [cell for cell in cells if cell[1] == "sg13g2_nand2_1" and cell[3].get("Y") in d_nets]
+        if not found:
+            sys.exit("no NAND gate found to flip")
+        target = found[0]
+
+    match, cell, name, pins = target
+    new_cell, renamed = opposite(cell)
+    if new_cell is None:
+        sys.exit("gate %s is a %s, which has no opposite here" % (name, cell))
+    body = match.group(0).replace(cell, new_cell, 1)
+    for old_pin, new_pin in renamed.items():
+        body = body.replace(".%s(" % old_pin, ".%s(" % new_pin, 1)
+    output = [net for pin, net in pins.items() if pin in OUTPUT_PINS]
+    print("gate %s: %s to %s, output %s" % (name, cell, new_cell, ", ".join(output)))
+    return text[:match.start()] + body + text[match.end():]
 
 
 # CHAIN
@@ -93,7 +138,9 @@ def main():
     parser.add_argument("kind", choices=["gate", "chain", "reset"])
     parser.add_argument("source")
     parser.add_argument("output")
-    parser.add_argument("--instance", help="gate: the NAND to flip (default: the first that drives a D pin)")
+    parser.add_argument("--instance", help="gate: the gate to flip")
+    parser.add_argument("--drives-register", help="gate: flip the gate that drives this register's D pin")
+    parser.add_argument("--drives-port", help="gate: flip the gate that drives this output port")
     parser.add_argument("--report", help="chain: the scan chain report")
     parser.add_argument("--chain", type=int, default=0)
     parser.add_argument("--register", help="reset: the register whose reset goes")
@@ -101,7 +148,7 @@ def main():
 
     text = open(args.source).read()
     if args.kind == "gate":
-        text = flip_gate(text, args.instance)
+        text = flip_gate(text, args.instance, args.drives_register, args.drives_port)
     elif args.kind == "chain":
         text = break_chain(text, args.report, args.chain)
     else:
