@@ -45,16 +45,18 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks;
-the flow at full size through synthesis, floorplan, placement, clock trees,
-routing and GDS; the floorplan, flow, skew and hold-buffer checks, each also on
-a planted fault; an early sign-off of the constraints on the placed design; and
-the equivalence proof, chain flush and four-state check on the routed netlist.
-`make signoff` rebuilds everything from a clean checkout and runs the whole
-sign-off after the project's own checks (about an hour and 30 GB). Each stage
-reruns only when its inputs' content changes. `build/` holds every result and
-is never committed. `make doc/layout.png` redraws the picture above from the
-routed layout.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks
+and the reference model's self-checks; the flow at full size through
+synthesis, floorplan, placement, clock trees, routing and GDS; the hand-off
+views; the floorplan, flow, skew, hold-buffer, view and hand-off SDC checks,
+each also on a planted fault; an early sign-off of the constraints on the
+placed design; and the equivalence proof, chain flush and four-state checks on
+the routed netlist. `make signoff` rebuilds everything from a clean checkout,
+runs the project's own checks and then the whole sign-off (about two hours and
+30 GB; `make signoff SIGNOFF_ARGS=--record` also renews
+[runs/signoff.csv](runs/signoff.csv)). Each stage reruns only when its inputs'
+content changes. `build/` holds every result and is never committed.
+`make doc/layout.png` redraws the picture above from the routed layout.
 
 The project needs:
 
@@ -64,6 +66,29 @@ The project needs:
   versions and steps in [tools/](tools/README.rst), and OpenROAD-flow-scripts;
 - Verilator, OpenROAD (for pictures), KLayout, Python 3 and the IHP SG13G2 PDK.
 
+## Hand-off
+
+[doc/integration.rst](doc/integration.rst) tells the chip team how to place,
+power, clock, time and test the block. Everything below is rebuilt by make
+from a clean checkout, under `build/dre/`.
+
+| Item | Make target | Where |
+|---|---|---|
+| GDS | `make handoff` (`make gds` alone for the layout) | `handoff/layout/dre.gds` |
+| Routed database and DEF | `make handoff` | `handoff/layout/dre.odb`, `dre.def` |
+| LEF abstract | `make handoff` | `handoff/lef/dre.lef`, committed as [views/dre.lef](views/dre.lef) |
+| Liberty, slow, typical, fast | `make handoff` | `handoff/lib/dre_*.lib`, committed under [views/](views/) |
+| Netlist, without and with supplies | `make handoff` | `handoff/netlist/dre.v`, `dre.pg.v` |
+| SPEF, slow (maximum RC), typical, fast (minimum RC) | `make handoff` | `handoff/spef/*.spef` |
+| SDC, modes `func` and `shift` | `make handoff` | `handoff/sdc/dre_func.sdc`, `dre_shift.sdc` |
+| Skew schedule and routed leads | `make check-skew check-skew-corners` | [doc/skew_schedule.rst](doc/skew_schedule.rst), `reports/skew*.rpt` |
+| Hold-buffer area against its budget | `make check-hold-buffers` | `reports/hold_buffers.rpt` |
+| Models against the layout | `make check-views` | `handoff/reports/views_*.txt`, [run 09](runs/09-handoff-views.rst) |
+| Run records | | [runs/](runs/runs.rst) |
+
+The committed views are checked against the rebuilt ones by sign-off's
+`rebuilt` check, and `make views` copies the rebuilt ones over them.
+
 ## Contents
 
 | Folder | Contents |
@@ -72,7 +97,8 @@ The project needs:
 | `tb/`, `tests/` | top-level testbench, netlist benches, vector generator and its vectors |
 | `model/` | bit-exact reference model in Python |
 | `constraints/` | SDC for modes `func` and `shift` |
-| `flow/` | flow settings and the floorplan, grid, scan, clock and report scripts |
+| `views/` | LEF abstract and Liberty models, written by `make handoff` |
+| `flow/` | flow settings and the floorplan, grid, scan, clock, report and hand-off scripts |
 | `tools/` | tool settings, synthesis script, versions and steps |
 | `scripts/` | own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
