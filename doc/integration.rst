@@ -63,7 +63,10 @@ on Metal3 along the east and west edges.
 
 The block routes on Metal1 to TopMetal1, and the abstract blocks all six
 layers over the whole outline. TopMetal2 is free for the chip's grid and
-wiring. Each pin has a buffer of its own inside the block.
+wiring. Each pin has a buffer of its own inside the block. The pin shapes,
+supply straps included, lie inside the obstructions, as the layout tool writes
+its abstracts. Reaching them from a chip-level router and grid generator has
+not been tried.
 
 Power
 -----

@@ -80,3 +80,19 @@ the clock that binds. Area is the standard-cell area without the SRAMs.
      - 0
      - 0 (router and KLayout)
      - 2.071
+   * - `09 <09-handoff-views.rst>`_ hand-off views of run 08
+     - views, model against layout
+     - +0.707 (hand-off SPEF)
+     - 0.0
+     - +0.041 (fast, hand-off SPEF)
+     - not run
+     - not run
+     - 2.071
+   * - `10 <10-skew-corners.rst>`_ SRAM clock leads at sign-off corners
+     - routed leads
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 2.071
