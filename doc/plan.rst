@@ -173,9 +173,9 @@ Every crossing is bounded by the shorter of its two periods, with its hold check
 cut, because a Gray count from clk_smp can change every 7.82 ns.
 
 Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) stop a disabled
-band's datapath and the ring's register banks. A band's output registers, its
-SRAM read enables and its session control run on the free clock. SRAM clocks are
-not gated.
+band's datapath and the ring's register banks. A band's integrator, its output
+registers, its SRAM read enables and its session control run on the free clock.
+SRAM clocks are not gated.
 
 Floorplan
 ---------
