@@ -96,3 +96,11 @@ the clock that binds. Area is the standard-cell area without the SRAMs.
      - not run
      - not run
      - 2.071
+   * - `11 <11-release-signoff.rst>`_ release, clean checkout
+     - GDS, hand-off, full sign-off and release, PASS
+     - +0.784 (sign-off)
+     - 0.0
+     - +0.051 (func and shift, fast, sign-off)
+     - 0
+     - 0 (router and KLayout)
+     - 2.071

@@ -8,32 +8,42 @@ rotates the carrier by the same delay, so that code and carrier stay consistent.
 It is one flat block, `dre`, in IHP SG13G2, with three bands, nine SRAMs, three
 asynchronous clocks (127.875 MHz datapath) and full scan. The RTL is frozen.
 
-![Routed layout of run 08](doc/layout.png)
+![Routed layout of run 11](doc/layout.png)
 
 ## Status
 
-The design is **signed off**: the whole sign-off run on the layout of run 08,
-which `make` builds from the RTL and flow of commit `5175dd0` (the documents
-and CI have changed since, the design has not), ended in `SIGNOFF PASS` with
-29 checks passed, DRC with the kit's extra rules and LVS included. Its figures
-are recorded in [runs/signoff.csv](runs/signoff.csv) and the report lines in
-[runs/](runs/runs.rst). Nothing is listed in [signoff/pending](signoff/pending).
+**Release 1.0.** Commit `572f22a` is signed off. From a clean checkout with an
+empty build folder, `make signoff SIGNOFF_ARGS=--record` rebuilt the design and
+the hand-off set, passed the project's own checks and ended in `SIGNOFF PASS`
+with 30 checks passed, DRC with the kit's extra rules and LVS included, and
+`signoff run signoff/dre.toml --release` passed too, with 31 (run 11). Later commits
+change only records and documents. The figures are recorded in
+[runs/signoff.csv](runs/signoff.csv), and nothing is listed in
+[signoff/pending](signoff/pending). The routed layout is the same, byte for
+byte, as that of run 08.
 
-| Target | Limit | Measured (run 08, sign-off) |
+| Target | Limit | Measured (run 11) |
 |---|---|---|
 | Setup, clk_smp and clk_mem, slow corner | 0.23 / 0.30 ns uncertainty, 5% OCV | +0.784 ns worst |
 | Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.051 ns worst (fast) |
 | Insertion delay | 3.0 ns | 2.07 ns (clk_smp, slow) |
 | Skew outside the scheduled offsets | 0.6 ns a domain | 0.18 ns |
-| SRAM clock offsets | within 150 ps of the skew schedule | all 18 pins, worst 0.095 ns (own check) |
+| SRAM clock offsets | within 150 ps of the skew schedule | all 18 pins at every sign-off corner, worst 0.107 ns (own check) |
 | Outline | 1.25:1, 65% start, under 7 mm2 | 2569.44 x 2044.98 um, 5.25 mm2, 65.0% at freeze |
-| Placed cells | about 110,000 | 135,888 (run 08); 120,649 standard cells synthesized, SRAMs not counted (sign-off run 08) |
+| Placed cells | about 110,000 | 135,888; 120,649 standard cells synthesized, SRAMs not counted |
 | Hold-buffer area | under 2% of cell area | 0.36% (own check) |
-| Static IR drop | 3% a rail | 0.12% |
+| Static IR drop | 3% a rail | 0.12% at the assumed feed points |
 | Throughput | 1 sample a clock a band | 1.000 (bench `workload`) |
 | Epoch-to-output latency | at most 24 clk_smp cycles | 22 (bench `latency`) |
 | DRC, LVS, antennas, router | none | none |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% / 99.3%; 93% and 90% |
+
+Open and thin, as the records give them: hold at the fast corner has 0.051 ns
+beyond its uncertainty, on input ports (run 11); mutants 14, 15, 98 and 109
+survive the sign-off bench (mutant 15 is caught by the own four-state check);
+1,859 of 42,286 compare points of sign-off's RTL check rest on random cycles;
+the IR figure rests on the chip grid's feed points that the integration notes
+require; and the hand-off views have not been tried in a chip-level flow.
 
 Five bands synthesized to 3.28 mm2 of scan-netlist cells, which puts the die at
 8.8 mm2, so the block is built with `NUM_BANDS` = 3 (run 01). Every figure above
