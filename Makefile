@@ -251,7 +251,8 @@ include tools/verify.mk
 # The hand-off views are built first, since sign-off compares the committed ones with them.
 OWN_CHECKS := check-model check-model-fault check-floorplan check-floorplan-fault check-flow check-flow-fault check-skew check-skew-fault \
               check-skew-corners check-skew-corners-fault check-hold-buffers check-hold-buffers-fault \
-              check-handoff-sdc check-handoff-sdc-fault check-views check-views-fault netlist-checks
+              check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault check-views check-views-fault \
+              netlist-checks
 SIGNOFF_ARGS ?=
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def handoff $(OWN_CHECKS)
 	signoff run signoff/dre.toml $(SIGNOFF_ARGS)
@@ -259,7 +260,7 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def handoff $(OWN_CHECKS)
 ci: signoff-quick check-model check-model-fault place timing picture check-floorplan check-floorplan-fault early gds route-reports final-picture \
     check-flow check-flow-fault check-skew check-skew-fault check-hold-buffers check-hold-buffers-fault \
     handoff check-skew-corners check-skew-corners-fault check-handoff-sdc check-handoff-sdc-fault \
-    check-views check-views-fault netlist-checks
+    check-abstract check-abstract-fault check-views check-views-fault netlist-checks
 
 # The README's picture is the routed layout's, reduced.
 doc/layout.png: $(BUILD)/6_final.png
@@ -325,6 +326,36 @@ $(HANDOFF_LEF) $(HANDOFF_NETLISTS) &: $(HANDOFF_DIR)/abstract.sha
 	LAYOUT_IN=$(FINAL_ODB) LEF_OUT=$(HANDOFF_LEF) NETLIST_OUT=$(HANDOFF_DIR)/netlist/dre.v \
 	  PG_NETLIST_OUT=$(HANDOFF_DIR)/netlist/dre.pg.v $(PNR_COMMAND) flow/handoff/abstract.tcl \
 	  > $(HANDOFF_DIR)/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
+	grep "^abstract " $(HANDOFF_DIR)/abstract.log
+
+# The abstract as release 1.0 wrote it, with every pin and strap under obstructions that cover the outline.
+$(HANDOFF_DIR)/fault/dre_covered.lef: $(HANDOFF_DIR)/abstract.sha
+	mkdir -p $(@D)
+	ABSTRACT_COVERED=1 LAYOUT_IN=$(FINAL_ODB) LEF_OUT=$@ $(PNR_COMMAND) flow/handoff/abstract.tcl \
+	  > $(@D)/dre_covered.log 2>&1 || { tail -20 $(@D)/dre_covered.log; exit 1; }
+
+# ABSTRACT CHECK
+# The abstract against the routed GDS, layer by layer. Metal that a chip wire legal against the abstract could
+# reach must belong to a pin of the abstract.
+ABSTRACT_CHECK = python3 scripts/check_abstract.py --gds $(FINAL_GDS) --layer-map $(PLATFORM_DIR)/sg13g2.map \
+                 --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+
+.PHONY: check-abstract check-abstract-fault
+check-abstract: $(HANDOFF_LEF) $(HANDOFF_DIR)/layout.sha scripts/check_abstract.py
+	mkdir -p $(HANDOFF_REPORTS)
+	$(ABSTRACT_CHECK) --lef $(HANDOFF_LEF) > $(HANDOFF_REPORTS)/abstract_check.txt 2>&1 \
+	  || { tail -20 $(HANDOFF_REPORTS)/abstract_check.txt; exit 1; }
+	cat $(HANDOFF_REPORTS)/abstract_check.txt
+
+# A hole over a routed wire of a net without a pin must be refused, and the wire named.
+check-abstract-fault: $(HANDOFF_LEF) $(HANDOFF_DIR)/layout.sha scripts/check_abstract.py scripts/plant_fault.py
+	mkdir -p $(HANDOFF_DIR)/fault
+	python3 scripts/plant_fault.py abstract $(HANDOFF_LEF) $(HANDOFF_DIR)/fault/dre_exposed.lef --def $(FINAL_DEF) \
+	  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef | tee $(HANDOFF_DIR)/fault/dre_exposed.txt
+	if $(ABSTRACT_CHECK) --lef $(HANDOFF_DIR)/fault/dre_exposed.lef > $(HANDOFF_DIR)/fault/abstract_check.txt 2>&1; \
+	  then echo "planted fault passed"; exit 1; fi
+	hole=$$(sed -n 's/^hole on \(.* at [0-9. ]*[0-9]\) over .*/\1/p' $(HANDOFF_DIR)/fault/dre_exposed.txt); \
+	  [[ -n $$hole ]] && grep -F "FAIL $$hole " $(HANDOFF_DIR)/fault/abstract_check.txt
 
 # PARASITICS
 # One extraction with the kit's rules, written once for each corner that sign-off times.

@@ -133,9 +133,110 @@ def drop_reset(text, register):
     sys.exit("no reset of %s found" % register)
 
 
+# ABSTRACT
+# The obstruction gets a hole over the middle of a routed wire, so that the wire lies open. The wire is the
+# first Metal2 or Metal3 segment of a signal net without a port that runs at least 4 um, 100 um or more inside
+# the outline, where no pin is near.
+SEGMENT = re.compile(r"(?:ROUTED|NEW) (Metal2|Metal3) \( (\d+) (\d+) (?:\d+ )?\) \( (\d+|\*) (\d+|\*) (?:\d+ )?\)")
+CORE_MARGIN = 100.0
+MIN_SEGMENT = 4.0
+HOLE_LENGTH = 2.0
+
+
+def routed_nets(path):
+    units = die = None
+    in_nets = False
+    lines = []
+    for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        elif line.startswith("DIEAREA"):
+            die = [int(value) for value in re.findall(r"-?\d+", line)]
+        elif line.startswith("NETS "):
+            in_nets = True
+        elif line.startswith("END NETS"):
+            return
+        elif in_nets:
+            lines.append(line.strip())
+            if line.rstrip().endswith(";"):
+                yield units, die, " ".join(lines)
+                lines = []
+
+
+def layer_width(tech_lef, layer):
+    block = re.search(r"^LAYER %s\s*$(.*?)^END %s" % (layer, layer), open(tech_lef).read(), re.M | re.S)
+    width = block and re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", block.group(1), re.M)
+    if not width:
+        sys.exit("no width of %s in %s" % (layer, tech_lef))
+    return float(width.group(1))
+
+
+def find_wire(def_path):
+    for units, die, text in routed_nets(def_path):
+        name = text.split()[1]
+        use = re.search(r"\+ USE (\w+)", text)
+        if "( PIN " in text or "NONDEFAULTRULE" in text or (use and use.group(1) != "SIGNAL"):
+            continue
+        margin = CORE_MARGIN * units
+        for match in SEGMENT.finditer(text):
+            layer, x0, y0 = match.group(1), int(match.group(2)), int(match.group(3))
+            x1 = x0 if match.group(4) == "*" else int(match.group(4))
+            y1 = y0 if match.group(5) == "*" else int(match.group(5))
+            inside = all(die[0] + margin <= x <= die[2] - margin for x in (x0, x1)) and \
+                all(die[1] + margin <= y <= die[3] - margin for y in (y0, y1))
+            if inside and (x0 == x1 or y0 == y1) and abs(x1 - x0) + abs(y1 - y0) >= MIN_SEGMENT * units:
+                return units, name, layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+    sys.exit("no routed Metal2 or Metal3 segment of a signal net without a port in %s" % def_path)
+
+
+def microns(values, units):
+    return " ".join("%.3f" % (value / units) for value in values)
+
+
+def open_wire(text, def_path, tech_lef):
+    units, net, layer, (x0, y0, x1, y1) = find_wire(def_path)
+    half_width = round(layer_width(tech_lef, layer) * units / 2)
+    half_length = round(HOLE_LENGTH * units / 2)
+    middle_x, middle_y = (x0 + x1) // 2, (y0 + y1) // 2
+    if y0 == y1:
+        hole = (middle_x - half_length, y0 - half_width, middle_x + half_length, y0 + half_width)
+    else:
+        hole = (x0 - half_width, middle_y - half_length, x0 + half_width, middle_y + half_length)
+    hx0, hy0, hx1, hy1 = hole
+
+    lines = []
+    section = current = None
+    split = 0
+    for line in text.splitlines(keepends=True):
+        words = line.split()
+        if words[:1] == ["OBS"]:
+            section = "OBS"
+        elif words[:1] == ["END"]:
+            section = None
+        elif section and words[:1] == ["LAYER"]:
+            current = words[1]
+        elif section and current == layer and words[:1] == ["RECT"]:
+            rx0, ry0, rx1, ry1 = (round(float(value) * units) for value in words[1:5])
+            if rx0 < hx1 and hx0 < rx1 and ry0 < hy1 and hy0 < ry1:
+                indent = line[:len(line) - len(line.lstrip())]
+                parts = [(rx0, ry0, rx1, hy0), (rx0, hy1, rx1, ry1),
+                         (rx0, max(ry0, hy0), hx0, min(ry1, hy1)), (hx1, max(ry0, hy0), rx1, min(ry1, hy1))]
+                for part in parts:
+                    if part[0] < part[2] and part[1] < part[3]:
+                        lines.append("%sRECT  %s ;\n" % (indent, microns(part, units)))
+                split += 1
+                continue
+        lines.append(line)
+    if not split:
+        sys.exit("no obstruction on %s over the wire of %s" % (layer, net))
+    print("hole on %s at %s over net %s" % (layer, microns(hole, units), net))
+    return "".join(lines)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Writes a copy of a netlist or RTL file with one known fault.")
-    parser.add_argument("kind", choices=["gate", "chain", "reset"])
+    parser = argparse.ArgumentParser(
+        description="Writes a copy of a netlist, RTL file or abstract with one known fault.")
+    parser.add_argument("kind", choices=["gate", "chain", "reset", "abstract"])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--instance", help="gate: the gate to flip")
@@ -144,6 +245,8 @@ def main():
     parser.add_argument("--report", help="chain: the scan chain report")
     parser.add_argument("--chain", type=int, default=0)
     parser.add_argument("--register", help="reset: the register whose reset goes")
+    parser.add_argument("--def", dest="def_path", help="abstract: the routed DEF")
+    parser.add_argument("--tech-lef", help="abstract: the technology LEF, for the wire's width")
     args = parser.parse_args()
 
     text = open(args.source).read()
@@ -151,6 +254,10 @@ def main():
         text = flip_gate(text, args.instance, args.drives_register, args.drives_port)
     elif args.kind == "chain":
         text = break_chain(text, args.report, args.chain)
+    elif args.kind == "abstract":
+        if not args.def_path or not args.tech_lef:
+            sys.exit("abstract: --def and --tech-lef are needed")
+        text = open_wire(text, args.def_path, args.tech_lef)
     else:
         text = drop_reset(text, args.register)
     with open(args.output, "w") as out:
