@@ -295,7 +295,7 @@ HANDOFF_LAYOUT := $(HANDOFF_DIR)/layout/dre.odb $(HANDOFF_DIR)/layout/dre.def $(
 HANDOFF_LEF := $(HANDOFF_DIR)/lef/dre.lef
 HANDOFF_NETLISTS := $(HANDOFF_DIR)/netlist/dre.v $(HANDOFF_DIR)/netlist/dre.pg.v
 HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/spef/%.spef)
-HANDOFF_LIB := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lib/dre_%.lib)
+HANDOFF_LIB := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lib/dre_$(mode)_%.lib))
 HANDOFF_SDC := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/sdc/dre_%.sdc)
 
 .PHONY: handoff handoff-spef handoff-lib handoff-sdc views check-handoff-sdc check-handoff-sdc-fault \
@@ -369,21 +369,28 @@ $(HANDOFF_SPEF) &: $(HANDOFF_DIR)/spef.sha
 	  > $(HANDOFF_DIR)/spef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/spef.log; exit 1; }
 
 # TIMING MODELS
-# One session for each corner, from the functional constraints without their driving cells. The report beside
-# each model gives the input slews and the clocks' insertion delays of that session.
-VIEW_MODE := func
+# One session for each mode and corner, from the mode's constraints without their driving cells. A model's stem
+# is MODE_CORNER, and the report beside it gives the input slews and the clocks' insertion delays of its session.
 MODEL_FILES := flow/handoff/timing_model.tcl flow/handoff/generated.tcl flow/handoff/arrivals.tcl \
-               flow/clock_arrivals.tcl constraints/$(VIEW_MODE).sdc constraints/common.sdc
-$(HANDOFF_DIR)/lib/%.sha: $(HANDOFF_DIR)/spef.sha FORCE
-	@scripts/stamp.sh $@ $(HANDOFF_DIR)/layout.sha $< $(MODEL_FILES) $(LIBERTY_$*) =$(VIEW_MODE)
+               flow/clock_arrivals.tcl constraints/common.sdc
+model_mode = $(firstword $(subst _, ,$(1)))
+model_corner = $(patsubst $(call model_mode,$(1))_%,%,$(1))
 
-$(HANDOFF_DIR)/lib/dre_%.lib: $(HANDOFF_DIR)/lib/%.sha $(HANDOFF_DIR)/spef/%.spef
+$(HANDOFF_DIR)/lib/%.sha: $(HANDOFF_DIR)/spef.sha FORCE
+	@scripts/stamp.sh $@ $(HANDOFF_DIR)/layout.sha $< $(MODEL_FILES) constraints/$(call model_mode,$*).sdc \
+	  $(LIBERTY_$(call model_corner,$*)) =$(call model_mode,$*)
+
+$(HANDOFF_DIR)/lib/dre_%.lib: $(HANDOFF_DIR)/lib/%.sha $(HANDOFF_SPEF)
 	mkdir -p $(HANDOFF_REPORTS)
-	CORNER=$* CORNER_LIBERTY="$(call corner_liberty,$*)" SDC_IN=constraints/$(VIEW_MODE).sdc LAYOUT_IN=$(FINAL_ODB) \
-	  SPEF_IN=$(HANDOFF_DIR)/spef/$*.spef LIBERTY_OUT=$@ REPORT_OUT=$(HANDOFF_REPORTS)/view_$*.rpt \
+	CORNER=$(call model_corner,$*) CORNER_LIBERTY="$(call corner_liberty,$(call model_corner,$*))" \
+	  SDC_IN=constraints/$(call model_mode,$*).sdc LAYOUT_IN=$(FINAL_ODB) \
+	  SPEF_IN=$(HANDOFF_DIR)/spef/$(call model_corner,$*).spef LIBERTY_OUT=$@ REPORT_OUT=$(HANDOFF_REPORTS)/view_$*.rpt \
 	  $(PNR_COMMAND) flow/handoff/timing_model.tcl > $(HANDOFF_REPORTS)/view_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_REPORTS)/view_$*.log; exit 1; }
 	cat $(HANDOFF_REPORTS)/view_$*.rpt
+
+# The report is written with its model.
+$(HANDOFF_REPORTS)/view_%.rpt: $(HANDOFF_DIR)/lib/dre_%.lib ;
 
 # MODE CONSTRAINTS
 # Each mode's SDC written out with plain values and objects, read with every corner loaded.
@@ -439,46 +446,55 @@ check-handoff-sdc-one:
 	$(call check_handoff_sdc,$(HANDOFF_DIR)/fault/$(SDC_FAULT).sdc,$(HANDOFF_DIR)/fault/sdc_$(SDC_FAULT),func)
 
 # Each interface's worst setup and hold slack through the Liberty model, in a top that holds the block as one
-# cell, against the flat timing of the routed layout, at the slow and fast corners.
+# cell, against the flat timing of the routed layout, in both modes at the slow and fast corners. Reports are
+# named by MODE_CORNER, as the models are.
 # The model lumps each pin's wire into its capacitance, which the chip's driver then sees whole, where the flat
 # timing lets the wire's resistance shield part of it. That costs up to 35 ps on the long pass-through inputs.
 VIEW_CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+VIEW_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(VIEW_CHECK_CORNERS:%=$(mode)_%))
 VIEW_TOLERANCE ?= 0.050
-$(HANDOFF_REPORTS)/flat_%.rpt: $(HANDOFF_DIR)/spef/%.spef $(HANDOFF_DIR)/layout.sha constraints/func.sdc \
-                               constraints/common.sdc flow/handoff/flat_ports.tcl flow/handoff/interfaces.tcl \
-                               flow/handoff/arrivals.tcl flow/clock_arrivals.tcl
+$(HANDOFF_REPORTS)/flat_%.rpt: $(HANDOFF_SPEF) $(HANDOFF_DIR)/layout.sha $(CONSTRAINTS) flow/handoff/flat_ports.tcl \
+                               flow/handoff/interfaces.tcl flow/handoff/arrivals.tcl flow/clock_arrivals.tcl
 	mkdir -p $(@D)
-	CORNER=$* CORNER_LIBERTY="$(call corner_liberty,$*)" LAYOUT_IN=$(FINAL_ODB) SPEF_IN=$< REPORT_OUT=$@ \
-	  $(PNR_COMMAND) flow/handoff/flat_ports.tcl > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
-
-VIEW_MODEL_FILES := $(HANDOFF_DIR)/netlist/dre.v constraints/func.sdc constraints/common.sdc \
-                    flow/handoff/model_ports.tcl flow/handoff/interfaces.tcl flow/handoff/arrivals.tcl
-$(HANDOFF_REPORTS)/model_%.rpt: $(HANDOFF_DIR)/lib/dre_%.lib $(VIEW_MODEL_FILES)
-	CORNER=$* CORNER_LIBERTY="$(call corner_liberty,$*)" MODEL_IN=$< VIEW_REPORT=$(HANDOFF_REPORTS)/view_$*.rpt \
-	  NETLIST_IN=$(HANDOFF_DIR)/netlist/dre.v REPORT_OUT=$@ $(PNR_COMMAND) flow/handoff/model_ports.tcl \
+	CORNER=$(call model_corner,$*) MODE=$(call model_mode,$*) \
+	  CORNER_LIBERTY="$(call corner_liberty,$(call model_corner,$*))" LAYOUT_IN=$(FINAL_ODB) \
+	  SPEF_IN=$(HANDOFF_DIR)/spef/$(call model_corner,$*).spef REPORT_OUT=$@ $(PNR_COMMAND) flow/handoff/flat_ports.tcl \
 	  > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
 
-VIEW_REPORTS := $(foreach corner,$(VIEW_CHECK_CORNERS),$(HANDOFF_REPORTS)/flat_$(corner).rpt \
-                $(HANDOFF_REPORTS)/model_$(corner).rpt)
-check-views: $(VIEW_REPORTS)
-	status=0; for corner in $(VIEW_CHECK_CORNERS); do echo "$$corner"; \
-	  tclsh flow/handoff/compare_views.tcl $(HANDOFF_REPORTS)/flat_$$corner.rpt $(HANDOFF_REPORTS)/model_$$corner.rpt \
-	    $(VIEW_TOLERANCE) | tee $(HANDOFF_REPORTS)/views_$$corner.txt || status=1; done; exit $$status
+VIEW_MODEL_FILES := $(HANDOFF_DIR)/netlist/dre.v $(CONSTRAINTS) flow/handoff/model_ports.tcl \
+                    flow/handoff/interfaces.tcl flow/handoff/arrivals.tcl
+$(HANDOFF_REPORTS)/model_%.rpt: $(HANDOFF_DIR)/lib/dre_%.lib $(VIEW_MODEL_FILES)
+	CORNER=$(call model_corner,$*) MODE=$(call model_mode,$*) \
+	  CORNER_LIBERTY="$(call corner_liberty,$(call model_corner,$*))" MODEL_IN=$< \
+	  VIEW_REPORT=$(HANDOFF_REPORTS)/view_$*.rpt NETLIST_IN=$(HANDOFF_DIR)/netlist/dre.v REPORT_OUT=$@ \
+	  $(PNR_COMMAND) flow/handoff/model_ports.tcl > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
 
-# A fast model written without the derates of its constraints must be refused.
-check-views-fault: $(HANDOFF_REPORTS)/flat_fast_1p32V_m40C.rpt $(HANDOFF_SPEF) $(VIEW_MODEL_FILES) $(MODEL_FILES)
+VIEW_REPORTS := $(foreach view,$(VIEW_CHECKS),$(HANDOFF_REPORTS)/flat_$(view).rpt $(HANDOFF_REPORTS)/model_$(view).rpt)
+check-views: $(VIEW_REPORTS)
+	status=0; for view in $(VIEW_CHECKS); do echo "$$view"; \
+	  tclsh flow/handoff/compare_views.tcl $(HANDOFF_REPORTS)/flat_$$view.rpt $(HANDOFF_REPORTS)/model_$$view.rpt \
+	    $(VIEW_TOLERANCE) | tee $(HANDOFF_REPORTS)/views_$$view.txt || status=1; done; exit $$status
+
+# A fast model of each mode written without the derates of its constraints must be refused.
+define view_fault
+printf 'source constraints/$(1).sdc\nset_timing_derate -early 1.0\nset_timing_derate -late 1.0\n' \
+  > $(HANDOFF_DIR)/fault/$(1).sdc
+CORNER=fast_1p32V_m40C CORNER_LIBERTY="$(call corner_liberty,fast_1p32V_m40C)" \
+  SDC_IN=$(HANDOFF_DIR)/fault/$(1).sdc LAYOUT_IN=$(FINAL_ODB) \
+  SPEF_IN=$(HANDOFF_DIR)/spef/fast_1p32V_m40C.spef LIBERTY_OUT=$(HANDOFF_DIR)/fault/dre_$(1).lib \
+  REPORT_OUT=$(HANDOFF_DIR)/fault/view_$(1).rpt $(PNR_COMMAND) flow/handoff/timing_model.tcl \
+  > $(HANDOFF_DIR)/fault/view_$(1).log 2>&1 || { tail -20 $(HANDOFF_DIR)/fault/view_$(1).log; exit 1; }
+CORNER=fast_1p32V_m40C MODE=$(1) CORNER_LIBERTY="$(call corner_liberty,fast_1p32V_m40C)" \
+  MODEL_IN=$(HANDOFF_DIR)/fault/dre_$(1).lib VIEW_REPORT=$(HANDOFF_DIR)/fault/view_$(1).rpt \
+  NETLIST_IN=$(HANDOFF_DIR)/netlist/dre.v REPORT_OUT=$(HANDOFF_DIR)/fault/model_$(1).rpt \
+  $(PNR_COMMAND) flow/handoff/model_ports.tcl \
+  > $(HANDOFF_DIR)/fault/model_$(1).log 2>&1 || { tail -20 $(HANDOFF_DIR)/fault/model_$(1).log; exit 1; }
+if tclsh flow/handoff/compare_views.tcl $(HANDOFF_REPORTS)/flat_$(1)_fast_1p32V_m40C.rpt \
+    $(HANDOFF_DIR)/fault/model_$(1).rpt $(VIEW_TOLERANCE); then echo "planted fault passed in mode $(1)"; exit 1; fi
+endef
+
+check-views-fault: $(HANDOFF_MODES:%=$(HANDOFF_REPORTS)/flat_%_fast_1p32V_m40C.rpt) $(HANDOFF_SPEF) \
+                   $(VIEW_MODEL_FILES) $(MODEL_FILES) $(CONSTRAINTS)
 	mkdir -p $(HANDOFF_DIR)/fault
-	printf 'source constraints/$(VIEW_MODE).sdc\nset_timing_derate -early 1.0\nset_timing_derate -late 1.0\n' \
-	  > $(HANDOFF_DIR)/fault/$(VIEW_MODE).sdc
-	CORNER=fast_1p32V_m40C CORNER_LIBERTY="$(call corner_liberty,fast_1p32V_m40C)" \
-	  SDC_IN=$(HANDOFF_DIR)/fault/$(VIEW_MODE).sdc LAYOUT_IN=$(FINAL_ODB) \
-	  SPEF_IN=$(HANDOFF_DIR)/spef/fast_1p32V_m40C.spef LIBERTY_OUT=$(HANDOFF_DIR)/fault/dre.lib \
-	  REPORT_OUT=$(HANDOFF_DIR)/fault/view.rpt $(PNR_COMMAND) flow/handoff/timing_model.tcl \
-	  > $(HANDOFF_DIR)/fault/view.log 2>&1 || { tail -20 $(HANDOFF_DIR)/fault/view.log; exit 1; }
-	CORNER=fast_1p32V_m40C CORNER_LIBERTY="$(call corner_liberty,fast_1p32V_m40C)" \
-	  MODEL_IN=$(HANDOFF_DIR)/fault/dre.lib VIEW_REPORT=$(HANDOFF_DIR)/fault/view.rpt \
-	  NETLIST_IN=$(HANDOFF_DIR)/netlist/dre.v \
-	  REPORT_OUT=$(HANDOFF_DIR)/fault/model.rpt $(PNR_COMMAND) flow/handoff/model_ports.tcl \
-	  > $(HANDOFF_DIR)/fault/model.log 2>&1 || { tail -20 $(HANDOFF_DIR)/fault/model.log; exit 1; }
-	if tclsh flow/handoff/compare_views.tcl $(HANDOFF_REPORTS)/flat_fast_1p32V_m40C.rpt \
-	    $(HANDOFF_DIR)/fault/model.rpt $(VIEW_TOLERANCE); then echo "planted fault passed"; exit 1; fi
+	$(call view_fault,func)
+	$(call view_fault,shift)

@@ -1,52 +1,63 @@
 source flow/handoff/arrivals.tcl
 source flow/handoff/interfaces.tcl
 set corner $::env(CORNER)
-
-# WRAPPER
-# A top that holds dre as one cell of its Liberty view, each port passed straight through.
-set declarations {}
-set names {}
-set netlist [open $::env(NETLIST_IN)]
-while {[gets $netlist line] >= 0} {
-  if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $line -> direction range name]} {
-    lappend declarations "  [string trim $line]"
-    lappend names $name
-  } elseif {[regexp {^\s*wire\s} $line]} {
-    break
-  }
-}
-close $netlist
-set wrapper [file rootname $::env(REPORT_OUT)].v
-set file [open $wrapper w]
-puts $file "module dre_wrapper ([join $names {, }]);"
-puts $file [join $declarations "\n"]
-puts $file "  dre block ([join [lmap name $names {string cat . $name ( $name )}] {, }]);"
-puts $file "endmodule"
-close $file
+set mode $::env(MODE)
 
 # DESIGN
+# A routed top whose one cell is the block, when its DEF is given, or else a top that holds dre as one cell of
+# its Liberty view with each port passed straight through.
 define_corners $corner
 foreach library [dict get $::env(CORNER_LIBERTY) $corner] {
   read_liberty $library
 }
 read_liberty $::env(MODEL_IN)
-read_verilog $wrapper
-link_design dre_wrapper
+set routed_top [info exists ::env(TOP_DEF)]
+if {$routed_top} {
+  foreach lef $::env(TOP_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(TOP_DEF)
+} else {
+  set declarations {}
+  set names {}
+  set netlist [open $::env(NETLIST_IN)]
+  while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $line -> direction range name]} {
+      lappend declarations "  [string trim $line]"
+      lappend names $name
+    } elseif {[regexp {^\s*wire\s} $line]} {
+      break
+    }
+  }
+  close $netlist
+  set wrapper [file rootname $::env(REPORT_OUT)].v
+  set file [open $wrapper w]
+  puts $file "module dre_wrapper ([join $names {, }]);"
+  puts $file [join $declarations "\n"]
+  puts $file "  dre block ([join [lmap name $names {string cat . $name ( $name )}] {, }]);"
+  puts $file "endmodule"
+  close $file
+  read_verilog $wrapper
+  link_design dre_wrapper
+}
 
 # CONSTRAINTS
-# The functional constraints as the chip reads them, drivers and loads included. Their port budgets are held
-# back and set once the clocks are known.
+# The mode's constraints as the chip reads them, drivers and loads included. Their port budgets are held back
+# and set once the clocks are known. The routed top's parasitics are read after them, as in the flat timing.
 set budgets {}
 foreach command {set_input_delay set_output_delay} {
   rename $command mode_$command
   proc $command {args} "lappend ::budgets $command \$args"
 }
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 foreach command {set_input_delay set_output_delay} {
   rename $command {}
   rename mode_$command $command
 }
 set_propagated_clock [all_clocks]
+if {$routed_top} {
+  read_spef $::env(SPEF_IN)
+}
 
 # NEIGHBOUR CLOCKS
 # The chip's clock reaches the block's clock pin, and the neighbours' registers see it one insertion delay later,
@@ -91,6 +102,7 @@ proc tree_path {clock slew} {
 
 set report [open $::env(REPORT_OUT) w]
 puts $report "corner $corner"
+puts $report "mode $mode"
 set neighbour {}
 dict for {clock window} $insertion {
   lassign [pin_window $clock block/$clock $corner] pin_early pin_late
@@ -132,4 +144,41 @@ foreach {command arguments} $budgets {
 
 # INTERFACES
 report_interfaces $report slack
+
+# UNCONSTRAINED ENDPOINTS
+# The timer lists each endpoint without a check under a warning that gives their number. Both are read, and a line
+# of any other form stops the run, so that a changed message cannot pass as none. The list also holds endpoints
+# that only set_max_delay bounds (the resets), so an endpoint counts only where report_checks finds no path to it.
+set listing [file rootname $::env(REPORT_OUT)].unconstrained
+check_setup -verbose -unconstrained_endpoints > $listing
+set file [open $listing]
+set stated 0
+set endpoints {}
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> stated]} continue
+  if {[regexp {^\s+(\S+)$} $line -> name]} {
+    lappend endpoints $name
+  } elseif {$line ne ""} {
+    error "$listing: unread line: $line"
+  }
+}
+close $file
+if {$stated != [llength $endpoints]} {
+  error "$listing: $stated unconstrained endpoints stated, [llength $endpoints] listed"
+}
+set untimed {}
+foreach name $endpoints {
+  set object [get_ports -quiet $name]
+  if {![llength $object]} {
+    set object [get_pins $name]
+  }
+  with_output_to_variable text {report_checks -to $object -path_delay max -format end -digits 4}
+  if {![regexp -line {\s-?[\d.]+\s+\((MET|VIOLATED)\)\s*$} $text]} {
+    lappend untimed $name
+  }
+}
+puts $report "unconstrained_endpoints [llength $untimed]"
+foreach name [lsort $untimed] {
+  puts $report "unconstrained $name"
+}
 close $report
