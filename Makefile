@@ -252,7 +252,7 @@ include tools/verify.mk
 OWN_CHECKS := check-model check-model-fault check-floorplan check-floorplan-fault check-flow check-flow-fault check-skew check-skew-fault \
               check-skew-corners check-skew-corners-fault check-hold-buffers check-hold-buffers-fault \
               check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault check-views check-views-fault \
-              netlist-checks
+              check-trial check-trial-fault netlist-checks
 SIGNOFF_ARGS ?=
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def handoff $(OWN_CHECKS)
 	signoff run signoff/dre.toml $(SIGNOFF_ARGS)
@@ -260,7 +260,7 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def handoff $(OWN_CHECKS)
 ci: signoff-quick check-model check-model-fault place timing picture check-floorplan check-floorplan-fault early gds route-reports final-picture \
     check-flow check-flow-fault check-skew check-skew-fault check-hold-buffers check-hold-buffers-fault \
     handoff check-skew-corners check-skew-corners-fault check-handoff-sdc check-handoff-sdc-fault \
-    check-abstract check-abstract-fault check-views check-views-fault netlist-checks
+    check-abstract check-abstract-fault check-views check-views-fault check-trial check-trial-fault netlist-checks
 
 # The README's picture is the routed layout's, reduced.
 doc/layout.png: $(BUILD)/6_final.png
@@ -498,3 +498,61 @@ check-views-fault: $(HANDOFF_MODES:%=$(HANDOFF_REPORTS)/flat_%_fast_1p32V_m40C.r
 	mkdir -p $(HANDOFF_DIR)/fault
 	$(call view_fault,func)
 	$(call view_fault,shift)
+
+# INTEGRATION TRIAL
+# A chip top that holds only the block, built from the kit's LEF, the abstract and the Liberty models, fed and
+# routed as the integration notes require and timed in both modes at the slow and fast corners.
+# The margin round the block is the least multiple of 3.36 um (seven 0.48 um tracks across, eight 0.42 um tracks
+# up, so that the block's pins stay on the top's tracks) that holds a 0.72 um die pin and a whole 7.2 um gcell.
+TRIAL_DIR ?= $(BUILD)/trial
+TRIAL_LEF ?= views/dre.lef
+TRIAL_LIB_DIR ?= views
+TRIAL_VIEW_DIR ?= $(HANDOFF_REPORTS)
+TRIAL_FAULT_LEF ?= $(HANDOFF_DIR)/fault/dre_covered.lef
+TRIAL_MARGIN ?= 10.08
+TRIAL_TIMEOUT ?= 600
+TRIAL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+TRIAL_RUNS := $(foreach mode,$(HANDOFF_MODES),$(TRIAL_CORNERS:%=$(mode)_%))
+TRIAL_MODELS := $(TRIAL_RUNS:%=$(TRIAL_LIB_DIR)/dre_%.lib)
+TRIAL_VIEW_REPORTS := $(TRIAL_RUNS:%=$(TRIAL_VIEW_DIR)/view_%.rpt)
+TRIAL_KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+TRIAL_FILES := flow/handoff/trial.tcl flow/handoff/trial_report.tcl flow/handoff/trial_check.tcl flow/tracks.tcl \
+               flow/handoff/extract.tcl flow/handoff/model_ports.tcl flow/handoff/interfaces.tcl \
+               flow/handoff/arrivals.tcl $(CONSTRAINTS)
+TRIAL_PNR = timeout $(TRIAL_TIMEOUT) $(PNR_COMMAND)
+
+# One timing session of the routed top: mode, corner, abstract, folder.
+trial_timing = MODE=$(1) CORNER=$(2) CORNER_LIBERTY="$(call corner_liberty,$(2))" \
+  MODEL_IN=$(TRIAL_LIB_DIR)/dre_$(1)_$(2).lib VIEW_REPORT=$(TRIAL_VIEW_DIR)/view_$(1)_$(2).rpt \
+  TOP_DEF=$(4)/dre_trial.def TOP_LEFS="$(TRIAL_KIT_LEFS) $(3)" SPEF_IN=$(4)/spef/$(2).spef \
+  REPORT_OUT=$(4)/timing_$(1)_$(2).rpt $(TRIAL_PNR) flow/handoff/model_ports.tcl > $(4)/timing_$(1)_$(2).log 2>&1 \
+  || { tail -20 $(4)/timing_$(1)_$(2).log; exit 1; };
+
+# Layout, its report, extraction and timing of one abstract in one folder. Each step must end whatever the
+# abstract's faults, so that the check can name them.
+define run_trial
+rm -rf $(2)
+mkdir -p $(2)/spef
+TRIAL_LEF=$(1) TRIAL_DIR=$(2) TRIAL_MARGIN=$(TRIAL_MARGIN) $(TRIAL_PNR) flow/handoff/trial.tcl \
+  > $(2)/layout.log 2>&1 || { tail -20 $(2)/layout.log; exit 1; }
+LAYOUT_IN=$(2)/dre_trial.odb REPORT_OUT=$(2)/layout.rpt $(TRIAL_PNR) flow/handoff/trial_report.tcl \
+  > $(2)/layout_report.log 2>&1 || { tail -20 $(2)/layout_report.log; exit 1; }
+LAYOUT_IN=$(2)/dre_trial.odb TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef RC_RULES=$(RC_RULES) \
+  SPEF_CORNERS="$(RC_FACTORS)" SPEF_DIR=$(2)/spef $(TRIAL_PNR) flow/handoff/extract.tcl > $(2)/spef.log 2>&1 \
+  || { tail -20 $(2)/spef.log; exit 1; }
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TRIAL_CORNERS),$(call trial_timing,$(mode),$(corner),$(1),$(2))))
+endef
+
+.PHONY: check-trial check-trial-fault
+check-trial: $(TRIAL_LEF) $(TRIAL_MODELS) $(TRIAL_VIEW_REPORTS) $(TRIAL_FILES)
+	$(call run_trial,$(TRIAL_LEF),$(TRIAL_DIR)/trial)
+	tclsh flow/handoff/trial_check.tcl $(TRIAL_DIR)/trial $(TRIAL_RUNS) | tee $(TRIAL_DIR)/trial/trial.txt
+
+# The abstract as release 1.0 wrote it, with every pin and strap under the obstructions, must fail the trial for
+# that reason, and not by a crash, a missing file or a time-out.
+check-trial-fault: $(TRIAL_FAULT_LEF) $(TRIAL_MODELS) $(TRIAL_VIEW_REPORTS) $(TRIAL_FILES)
+	$(call run_trial,$(TRIAL_FAULT_LEF),$(TRIAL_DIR)/fault)
+	status=0; tclsh flow/handoff/trial_check.tcl $(TRIAL_DIR)/fault $(TRIAL_RUNS) > $(TRIAL_DIR)/fault/trial.txt \
+	  || status=$$?; cat $(TRIAL_DIR)/fault/trial.txt; \
+	  if [[ $$status != 1 ]]; then echo "the covered abstract ended the trial with status $$status"; exit 1; fi
+	grep -E "^FAIL (layout errors: DRT-0073|straps|obstructions)" $(TRIAL_DIR)/fault/trial.txt
