@@ -61,26 +61,71 @@ on Metal3 along the east and west edges.
        ``ring_out_valid``
      - y 1443.12 to 1470.84
 
-The block routes on Metal1 to TopMetal1, and the abstract blocks all six
-layers over the whole outline. TopMetal2 is free for the chip's grid and
-wiring. Each pin has a buffer of its own inside the block. The pin shapes,
-supply straps included, lie inside the obstructions, as the layout tool writes
-its abstracts. Reaching them from a chip-level router and grid generator has
-not been tried.
+The block routes on Metal1 to TopMetal1, and TopMetal2 is free for the chip's
+grid and wiring. Each pin has a buffer of its own inside the block. The
+abstract blocks all six layers over the outline, except for a cut-out round
+each pin and each supply strap. A cut-out is the pin or strap grown by the
+clearance that the technology LEF gives between the obstruction and a shape of
+the chip that lands on it. The abstract's writer reads that clearance from the
+layer's spacing rule, taken at the obstruction's width and the pin's length,
+and adds any overhang of the landing shape past the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Cut-outs
+     - Clearance (um)
+     - What can land
+   * - Metal2
+     - 375 signal pins, north and south
+     - 0.21
+     - a wire of the layer's width, on the pin's own layer, from outside the
+       outline
+   * - Metal3
+     - 215 signal pins, east and west
+     - 0.21
+     - as on Metal2
+   * - TopMetal1
+     - 73 supply straps
+     - 1.64
+     - a TopVia2 (0.9 um cut, 0.5 um enclosure) anywhere along the strap, since
+       its 1.9 um pad lies inside the 2.2 um strap
+   * - Metal1, Metal4, Metal5
+     - none
+     - none
+     - nothing
+
+A signal pin must be reached on its own layer from outside the outline. The
+layers above it stay blocked, and a via dropped onto the pin from above would
+be wider than the pin (a Via2 pad is 0.29 um), so that access is not allowed.
+
+Only the pin's own net lies in its cut-out. ``make check-abstract`` reads the
+abstract and the routed GDS and checks every layer from Metal1 to TopMetal1:
+each piece of metal outside the obstructions must belong to the pin whose
+cut-out holds it and lie in that pin's shadow, so that a chip wire that is
+legal against the abstract is legal against the layout. It passes, with the
+590 signal pins and 73 straps as the only uncovered metal (run 12).
 
 Power
 -----
 
-The supply pins are the TopMetal1 vertical straps: 33 for ``VDD`` and 40 for
-``VSS``, 2.2 um wide, from y = 18.68 to 2026.71 um. The SRAMs' ``VDD!``,
+The supply pins are the TopMetal1 vertical straps, 2.2 um wide: 33 for
+``VDD``, from y = 18.68 to 2026.71 um, and 40 for ``VSS``. Of the ``VSS``
+straps, 34 run from y = 18.27 or 18.68 to 2026.30 um, and six are short, two
+from y = 18.27 to 246.33 um, two from 683.55 to 911.61 um and two from 1348.83
+to 1584.45 um. The SRAMs' ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` are joined to them inside the block through Metal5
 straps. No second supply is needed.
 
 The chip's grid must feed the straps from TopMetal2 straps running east to
-west at a pitch of 75.6 um for each net, with ``VSS`` at y = 32.50 um and
-``VDD`` at y = 70.30 um and then every 75.6 um, each joined by TopVia2 to every
-TopMetal1 strap of its own net that it crosses. These are the feed points at
-which the block's drop is measured.
+west, 2.2 um wide, at a pitch of 75.6 um for each net, with ``VSS`` centred at
+y = 32.50 um and ``VDD`` at y = 70.30 um and then every 75.6 um, each joined
+by TopVia2 to every TopMetal1 strap of its own net that it crosses. These are
+the feed points at which the block's drop is measured. Over the block that
+gives 26 ``VDD`` and 27 ``VSS`` straps and 1,794 vias, three on each short
+``VSS`` strap. The abstract leaves 1.64 um clear on each side of every strap,
+so a via may go anywhere along it.
 
 The static IR-drop limit of the requirements is 3% a rail, and the drops of
 the block and of the chip's grid above its pins add. The block takes 1% of the
@@ -184,12 +229,47 @@ output loaded with 20 fF. The minimum delay of every budget is 0.
 
 In shift mode every clock runs at 40 ns. The stand-alone SDC of each mode
 (``make handoff``, ``sdc/dre_func.sdc`` and ``sdc/dre_shift.sdc``) writes these
-budgets against a reference register of the block, and the Liberty models are
-written from the functional mode.
+budgets against a reference register of the block.
 
-Timed through its Liberty model with these budgets, each interface gives the
-setup and hold slack of the flat layout within 45 ps at the slow and fast
-corners (run 09). The flat timing of the block credits each output with the
+Liberty models
+--------------
+
+There is one Liberty model for each mode and corner, written from that mode's
+constraints in a session of its own, without the driving cells. Each file is
+named by its mode and corner, and its library is named the same way. The cell
+is ``dre`` in every file, so the chip loads the model of the mode and corner
+that it times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Functional mode
+     - Shift mode
+   * - slow, 1.08 V, 125 C
+     - ``dre_func_slow_1p08V_125C.lib``
+     - ``dre_shift_slow_1p08V_125C.lib``
+   * - typical, 1.20 V, 25 C
+     - ``dre_func_typ_1p20V_25C.lib``
+     - ``dre_shift_typ_1p20V_25C.lib``
+   * - fast, 1.32 V, -40 C
+     - ``dre_func_fast_1p32V_m40C.lib``
+     - ``dre_shift_fast_1p32V_m40C.lib``
+
+The shift models give the setup and hold of each ``scan_in`` pin and the
+clock-to-output of each ``scan_out`` pin on the chain's own clock, and the
+setup and hold of ``scan_en`` on each of the three clocks. In the functional
+models the ``scan_out`` pins are constant 0 and have no arc. ``scan_mode`` has
+no arc in either mode, because each mode holds it constant. It must be settled
+before the first shift and held while the mode lasts. The resets have setup
+arcs only, since their hold check is cut. In shift mode ``traj_ready`` follows
+``rst_smp_n`` through no register, so its only arc is a combinational one from
+that pin, and the trajectory output interface has no clocked path in that
+mode.
+
+Timed through its model with these budgets, each interface gives the setup and
+hold slack of the flat layout within 45 ps in both modes at the slow and fast
+corners (run 12). The flat timing of the block credits each output with the
 clock path that its reference register shares with the launching register, up
 to 0.20 ns. The chip has no such credit, so the models leave it out, and the
 chip must time the outputs from the models.
@@ -316,6 +396,72 @@ port B's write path, the BIST ports and the bit mask, or any speed margin
 beyond the functional clocks. The bench's ``testmode`` run performs the
 procedure on all three bands and compares every output with the model.
 
+Integration trial
+-----------------
+
+``make check-trial`` places the block in a chip-level top built from the
+views alone: the kit's technology and cell LEF and Liberty, ``views/dre.lef``
+and the six models. It never reads the block's database, DEF or GDS. The script
+writes the top, which holds only the block and a wire from each block pin to a
+die pin of the same name, and it places the block unrotated at (10.08, 10.08) um
+in a die of 2589.60 x 2065.14 um. The margin is the least multiple of 3.36 um
+that keeps the block's pins on the top's routing tracks and holds a die pin and
+one routing cell. The trial then:
+
+- places each die pin on the die edge facing its block pin, on the same layer
+  and with the same shape, and routes all 590 signal nets with the global and
+  detailed routers on Metal2 and above;
+- builds the TopMetal2 straps that the power section requires, with a TopVia2
+  at every crossing of a TopMetal1 strap of the same net;
+- checks by query that every net joins its two pins, that no wire or via comes
+  within the layer's spacing of the abstract's obstructions, that every strap
+  is on its grid, and that every crossing of every block strap has its via;
+- extracts the top and times it through the models in both modes at the slow
+  and fast corners, with the port budgets above moved to the neighbours' clock
+  edge.
+
+It passes only with no router error or rule violation, every net routed, every
+strap fed and every interface timed with no negative slack. Two groups of ends
+are untimed by design, as in the block's own timing: the ``scan_out`` pins in
+functional mode and the trajectory output interface in shift mode, both named
+under Liberty models, and nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup (ns)
+     - Worst hold (ns)
+   * - func, slow
+     - +0.855, trajectory output
+     - +0.255, pass-through input
+   * - func, fast
+     - +2.607, trajectory output
+     - +0.050, playback input
+   * - shift, slow
+     - +14.884, ``scan_en`` on clk_smp
+     - +0.255, pass-through input
+   * - shift, fast
+     - +20.501, ``scan_en`` on clk_smp
+     - +0.050, playback input
+
+All 590 nets route as straight 10.08 um wires with no router violation, all 73
+straps are fed by 1,794 vias, and the whole trial takes a few seconds (run 12).
+The release 1.0 abstract, whose obstructions covered every pin and strap, is
+the trial's planted fault. The router and the grid generator used here accept
+it without an error, and the trial refuses it because every net's wire and
+every via lie within spacing of the obstructions.
+
+The trial does not show the following, which the chip must still check:
+
+- a DRC or LVS of the chip's merged GDS, since the trial writes no GDS and its
+  rule check sees only the abstract;
+- pins reached other than by a straight wire from the facing edge;
+- the chip's clock tree, since each clock is ideal at its die pin;
+- the antenna figures of the abstract's pins at chip level;
+- the IR drop of the chip's own grid above the feed points;
+- the typical corner, which is not timed.
+
 Hand-off set
 ------------
 
@@ -329,8 +475,9 @@ Hand-off set
    * - LEF abstract
      - ``lef/dre.lef`` (committed as ``views/dre.lef``)
    * - Liberty models
-     - ``lib/dre_slow_1p08V_125C.lib``, ``lib/dre_typ_1p20V_25C.lib``,
-       ``lib/dre_fast_1p32V_m40C.lib`` (committed under ``views/``)
+     - ``lib/dre_func_CORNER.lib`` and ``lib/dre_shift_CORNER.lib`` for the
+       corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+       (committed under ``views/``)
    * - netlist
      - ``netlist/dre.v``, and ``netlist/dre.pg.v`` with supply connections
    * - SPEF

@@ -104,3 +104,11 @@ the clock that binds. Area is the standard-cell area without the SRAMs.
      - 0
      - 0 (router and KLayout)
      - 2.071
+   * - `12 <12-handoff-trial.rst>`_ abstract with pin access, shift models, integration trial
+     - views, abstract check, chip-level trial
+     - +0.855 (trial top through the models)
+     - 0.0
+     - +0.050 (trial top, fast)
+     - not run
+     - 0 (trial's router)
+     - 2.071

@@ -58,8 +58,8 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
 and the reference model's self-checks; the flow at full size through
 synthesis, floorplan, placement, clock trees, routing and GDS; the hand-off
-views; the floorplan, flow, skew, hold-buffer, view and hand-off SDC checks,
-each also on a planted fault; an early sign-off of the constraints on the
+views; the floorplan, flow, skew, hold-buffer, abstract, view and hand-off SDC
+checks and the chip-level integration trial, each also on a planted fault; an early sign-off of the constraints on the
 placed design; and the equivalence proof, chain flush and four-state checks on
 the routed netlist. `make signoff` rebuilds everything from a clean checkout,
 runs the project's own checks and then the whole sign-off (about two hours and
@@ -86,14 +86,16 @@ from a clean checkout, under `build/dre/`.
 |---|---|---|
 | GDS | `make handoff` (`make gds` alone for the layout) | `handoff/layout/dre.gds` |
 | Routed database and DEF | `make handoff` | `handoff/layout/dre.odb`, `dre.def` |
-| LEF abstract | `make handoff` | `handoff/lef/dre.lef`, committed as [views/dre.lef](views/dre.lef) |
-| Liberty, slow, typical, fast | `make handoff` | `handoff/lib/dre_*.lib`, committed under [views/](views/) |
+| LEF abstract, pins and straps open to the chip | `make handoff` | `handoff/lef/dre.lef`, committed as [views/dre.lef](views/dre.lef) |
+| Liberty, modes `func` and `shift`, slow, typical, fast | `make handoff` | `handoff/lib/dre_MODE_CORNER.lib`, committed under [views/](views/) |
 | Netlist, without and with supplies | `make handoff` | `handoff/netlist/dre.v`, `dre.pg.v` |
 | SPEF, slow (maximum RC), typical, fast (minimum RC) | `make handoff` | `handoff/spef/*.spef` |
 | SDC, modes `func` and `shift` | `make handoff` | `handoff/sdc/dre_func.sdc`, `dre_shift.sdc` |
 | Skew schedule and routed leads | `make check-skew check-skew-corners` | [doc/skew_schedule.rst](doc/skew_schedule.rst), `reports/skew*.rpt` |
 | Hold-buffer area against its budget | `make check-hold-buffers` | `reports/hold_buffers.rpt` |
-| Models against the layout | `make check-views` | `handoff/reports/views_*.txt`, [run 09](runs/09-handoff-views.rst) |
+| Abstract against the routed layout | `make check-abstract` | `handoff/reports/abstract_check.txt`, [run 12](runs/12-handoff-trial.rst) |
+| Models against the layout, both modes | `make check-views` | `handoff/reports/views_*.txt`, [run 12](runs/12-handoff-trial.rst) |
+| Chip-level trial from the views alone | `make check-trial` | `trial/trial/trial.txt`, [run 12](runs/12-handoff-trial.rst) |
 | Run records | | [runs/](runs/runs.rst) |
 
 The committed views are checked against the rebuilt ones by sign-off's
