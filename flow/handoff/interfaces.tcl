@@ -1,7 +1,7 @@
 # INTERFACES
 # Name, clock, direction and ports of each interface, as the mode's constraints budget them. In shift mode
 # traj_ready follows rst_smp_n through no register, so its interface has no clocked path and reads none.
-set interfaces [dict create func {
+set functional {
   trajectory_in   clk_smp  in  {traj_data[*] traj_valid traj_epoch}
   trajectory_out  clk_smp  out {traj_ready}
   band_out        clk_smp  out {dac_data[*] dac_valid[*]}
@@ -11,20 +11,12 @@ set interfaces [dict create func {
   passthrough_out clk_mem  out {pt_out[*]}
   ring_in         clk_ring in  {ring_in_data[*] ring_in_valid}
   ring_out        clk_ring out {ring_out_data[*] ring_out_valid}
-} shift {
-  trajectory_in   clk_smp  in  {traj_data[*] traj_valid traj_epoch}
-  trajectory_out  clk_smp  out {traj_ready}
-  band_out        clk_smp  out {dac_data[*] dac_valid[*]}
-  playback_in     clk_mem  in  {pb_data[*] pb_valid[*]}
-  playback_out    clk_mem  out {pb_ready[*]}
-  passthrough_in  clk_mem  in  {pt_in[*]}
-  passthrough_out clk_mem  out {pt_out[*]}
-  ring_in         clk_ring in  {ring_in_data[*] ring_in_valid}
-  ring_out        clk_ring out {ring_out_data[*] ring_out_valid}
+}
+set interfaces [dict create func $functional shift [concat $functional {
   scan_en_smp     clk_smp  in  {scan_en}
   scan_en_mem     clk_mem  in  {scan_en}
   scan_en_ring    clk_ring in  {scan_en}
-}]
+}]]
 
 # Each scan chain is budgeted on its own clock.
 set listed [dict get $interfaces shift]
