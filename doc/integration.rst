@@ -418,7 +418,9 @@ one routing cell. The trial then:
   is on its grid, and that every crossing of every block strap has its via;
 - extracts the top and times it through the models in both modes at the slow
   and fast corners, with the port budgets above moved to the neighbours' clock
-  edge.
+  edge. That edge is the chip's clock at the block's pin plus the insertion
+  delay of the Clocks section, which the trial reads from the report written
+  beside each model, equal in both modes.
 
 It passes only with no router error or rule violation, every net routed, every
 strap fed and every interface timed with no negative slack. Two groups of ends

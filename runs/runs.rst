@@ -112,3 +112,11 @@ the clock that binds. Area is the standard-cell area without the SRAMs.
      - not run
      - 0 (trial's router)
      - 2.071
+   * - `13 <13-release-signoff.rst>`_ release 1.1, clean checkout
+     - GDS, hand-off, trial, full sign-off and release, PASS
+     - +0.784 (sign-off)
+     - 0.0
+     - +0.051 (func and shift, fast, sign-off)
+     - 0
+     - 0 (router and KLayout)
+     - 2.071

@@ -12,17 +12,31 @@ asynchronous clocks (127.875 MHz datapath) and full scan. The RTL is frozen.
 
 ## Status
 
-**Release 1.0.** Commit `572f22a` is signed off. From a clean checkout with an
+**Release 1.1.** Commit `76f70da` is signed off. From a clean checkout with an
 empty build folder, `make signoff SIGNOFF_ARGS=--record` rebuilt the design and
 the hand-off set, passed the project's own checks and ended in `SIGNOFF PASS`
 with 30 checks passed, DRC with the kit's extra rules and LVS included, and
-`signoff run signoff/dre.toml --release` passed too, with 31 (run 11). Later commits
-change only records and documents. The figures are recorded in
+`signoff run signoff/dre.toml --release` passed too, with 31 (run 13). Later
+commits change only records and documents. The figures are recorded in
 [runs/signoff.csv](runs/signoff.csv), and nothing is listed in
-[signoff/pending](signoff/pending). The routed layout is the same, byte for
-byte, as that of run 08.
+[signoff/pending](signoff/pending).
 
-| Target | Limit | Measured (run 11) |
+Release 1.1 changes only the hand-off views, their scripts and checks, and the
+documents of release 1.0 (commit `572f22a`, run 11). The RTL, constraints,
+flow and layout are release 1.0's, and the routed DEF is the same, byte for
+byte. What changed (run 12):
+
+- the abstract leaves a cut-out round every signal pin and supply strap, so a
+  chip wire can reach each pin on its own layer and a TopVia2 each strap, and
+  `make check-abstract` shows on the routed GDS that nothing of another net is
+  exposed;
+- Liberty models of mode `shift` join those of mode `func` at every corner,
+  and every model file is named by its mode and corner;
+- `make check-trial` builds a chip-level top from the views alone, feeds and
+  routes it and times it in both modes through the models, and it refuses
+  release 1.0's abstract.
+
+| Target | Limit | Measured (run 13) |
 |---|---|---|
 | Setup, clk_smp and clk_mem, slow corner | 0.23 / 0.30 ns uncertainty, 5% OCV | +0.784 ns worst |
 | Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.051 ns worst (fast) |
@@ -39,11 +53,13 @@ byte, as that of run 08.
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% / 99.3%; 93% and 90% |
 
 Open and thin, as the records give them: hold at the fast corner has 0.051 ns
-beyond its uncertainty, on input ports (run 11); mutants 14, 15, 98 and 109
+beyond its uncertainty, on input ports (run 13); mutants 14, 15, 98 and 109
 survive the sign-off bench (mutant 15 is caught by the own four-state check);
 1,859 of 42,286 compare points of sign-off's RTL check rest on random cycles;
 the IR figure rests on the chip grid's feed points that the integration notes
-require; and the hand-off views have not been tried in a chip-level flow.
+require; and the views have been tried only in the chip-level trial, which
+writes no GDS, so no chip-level DRC or LVS of a merged layout has been run
+(run 12).
 
 Five bands synthesized to 3.28 mm2 of scan-netlist cells, which puts the die at
 8.8 mm2, so the block is built with `NUM_BANDS` = 3 (run 01). Every figure above
