@@ -254,13 +254,17 @@ OWN_CHECKS := check-model check-model-fault check-floorplan check-floorplan-faul
               check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault check-views check-views-fault \
               check-trial check-trial-fault netlist-checks
 SIGNOFF_ARGS ?=
-signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def handoff $(OWN_CHECKS)
-	signoff run signoff/dre.toml $(SIGNOFF_ARGS)
+# Release 1.1's design and ECO 1 are both judged, each with its own configuration, and both always run.
+signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def handoff $(OWN_CHECKS) eco1 eco1-checks
+	status=0; \
+	  signoff run signoff/dre.toml $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/dre_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	  exit $$status
 
 ci: signoff-quick check-model check-model-fault place timing picture check-floorplan check-floorplan-fault early gds route-reports final-picture \
     check-flow check-flow-fault check-skew check-skew-fault check-hold-buffers check-hold-buffers-fault \
     handoff check-skew-corners check-skew-corners-fault check-handoff-sdc check-handoff-sdc-fault \
-    check-abstract check-abstract-fault check-views check-views-fault check-trial check-trial-fault netlist-checks
+    check-abstract check-abstract-fault check-views check-views-fault check-trial check-trial-fault netlist-checks eco1-ci
 
 # The README's picture is the routed layout's, reduced.
 doc/layout.png: $(BUILD)/6_final.png
@@ -556,3 +560,6 @@ check-trial-fault: $(TRIAL_FAULT_LEF) $(TRIAL_MODELS) $(TRIAL_VIEW_REPORTS) $(TR
 	  || status=$$?; cat $(TRIAL_DIR)/fault/trial.txt; \
 	  if [[ $$status != 1 ]]; then echo "the covered abstract ended the trial with status $$status"; exit 1; fi
 	grep -E "^FAIL (layout errors: DRT-0073|straps|obstructions)" $(TRIAL_DIR)/fault/trial.txt
+
+# ECOS
+include eco/eco1.mk
