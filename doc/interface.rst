@@ -581,9 +581,12 @@ B is the band, 0 to ``NUM_BANDS`` - 1. A read of any other address returns 0,
 and a write to it or to a read-only register is ignored. A read of a LO half
 returns the value written to it, committed or not.
 
-The counts are 16-bit, wrap around, and are cleared by ``rst_smp_n``. The ring
-reads a copy that is refreshed continuously and is never more than 2 us old. A
-``rst_ring_n`` clears the copy until its next refresh.
+The counts are 16-bit and are cleared by ``rst_smp_n``. From release 1.2 (ECO
+1) a count that has reached 65,535 stays there, whatever events follow, until
+``rst_smp_n`` clears it. Up to release 1.1 the counts wrap around to 0, so an
+underflow of more than 65,535 samples (512.5 us) reads as its remainder. The
+ring reads a copy that is refreshed continuously and is never more than 2 us
+old. A ``rst_ring_n`` clears the copy until its next refresh.
 
 Constants
 ---------
