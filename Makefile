@@ -247,23 +247,30 @@ signoff-quick:
 VERIFY_LAYOUT = $(BUILD)/6_final.def
 include tools/verify.mk
 
-# The whole sign-off takes about an hour and up to 30 GB, so it stays out of CI. The own checks run first.
+# The whole sign-off takes about two hours, so it stays out of CI. The own checks run first.
 # The hand-off views are built first, since sign-off compares the committed ones with them.
 OWN_CHECKS := check-model check-model-fault check-floorplan check-floorplan-fault check-flow check-flow-fault check-skew check-skew-fault \
               check-skew-corners check-skew-corners-fault check-hold-buffers check-hold-buffers-fault \
               check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault check-views check-views-fault \
               check-trial check-trial-fault netlist-checks
 SIGNOFF_ARGS ?=
-# Release 1.1's design and ECO 1 are both judged, each with its own configuration, and both always run.
+# Release 1.1's design and ECO 1 are each judged with their own configuration. The two runs go side by side, and
+# each finishes whatever the other gives. Only one of them may write runs/signoff.csv at a time, so each has its
+# own arguments.
+SIGNOFF_ECO1_ARGS ?= $(SIGNOFF_ARGS)
+.PHONY: signoff-dre signoff-eco1
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def handoff $(OWN_CHECKS) eco1 eco1-checks
-	status=0; \
-	  signoff run signoff/dre.toml $(SIGNOFF_ARGS) || status=1; \
-	  signoff run signoff/dre_eco1.toml $(SIGNOFF_ARGS) || status=1; \
-	  exit $$status
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-dre signoff-eco1
+
+signoff-dre:
+	signoff run signoff/dre.toml $(SIGNOFF_ARGS)
+
+signoff-eco1:
+	signoff run signoff/dre_eco1.toml $(SIGNOFF_ECO1_ARGS)
 
 ci: signoff-quick check-model check-model-fault place timing picture check-floorplan check-floorplan-fault early gds route-reports final-picture \
     check-flow check-flow-fault check-skew check-skew-fault check-hold-buffers check-hold-buffers-fault \
-    handoff check-skew-corners check-skew-corners-fault check-handoff-sdc check-handoff-sdc-fault \
+    handoff-dre check-skew-corners check-skew-corners-fault check-handoff-sdc check-handoff-sdc-fault \
     check-abstract check-abstract-fault check-views check-views-fault check-trial check-trial-fault netlist-checks eco1-ci
 
 # The README's picture is the routed layout's, reduced.
@@ -302,9 +309,10 @@ HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/spef/%.spef)
 HANDOFF_LIB := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lib/dre_$(mode)_%.lib))
 HANDOFF_SDC := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/sdc/dre_%.sdc)
 
-.PHONY: handoff handoff-spef handoff-lib handoff-sdc views check-handoff-sdc check-handoff-sdc-fault \
+.PHONY: handoff handoff-dre handoff-spef handoff-lib handoff-sdc views check-handoff-sdc check-handoff-sdc-fault \
         check-views check-views-fault
-handoff: $(HANDOFF_LAYOUT) $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
+handoff: handoff-dre
+handoff-dre: $(HANDOFF_LAYOUT) $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
 handoff-spef: $(HANDOFF_SPEF)
 handoff-lib: $(HANDOFF_LIB)
 handoff-sdc: $(HANDOFF_SDC)

@@ -397,6 +397,16 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
 
+# ANTENNAS
+# As in the flow's routing step, a few rounds of repair, each followed by routing again.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 5} {
+  repair_antennas
+  detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+  incr antenna_rounds
+}
+puts "eco: $antenna_rounds rounds of antenna repair"
+
 set report [open $report_dir/eco.txt w]
 puts $report "registers [dict size $registers]"
 puts $report "new_cells [dict size $new_cells]"

@@ -144,7 +144,8 @@ eco1-checks: $(ECO1)/6_final.gds eco1-handoff eco1-frozen-table eco1-frozen-tabl
 eco1-signoff-quick: $(ECO1)/design.json
 	signoff run signoff/dre_eco1.toml --only lock,design,bench,coverage,mutants
 
-# In CI: the ECO through its GDS, its routed timing and equivalence, the frozen exceptions and the patched bench.
+# In CI: the ECO through its GDS, its routed timing, the frozen exceptions and the patched bench. Its hand-off set,
+# own checks and equivalence proof run in make signoff.
 .PHONY: eco1-ci
 eco1-ci: $(ECO1)/6_final.gds eco1-frozen-table eco1-frozen-table-fault eco1-signoff-quick
-	$(ECO1_MAKE) check-flow equivalence
+	$(ECO1_MAKE) check-flow check-flow-fault
