@@ -254,19 +254,14 @@ OWN_CHECKS := check-model check-model-fault check-floorplan check-floorplan-faul
               check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault check-views check-views-fault \
               check-trial check-trial-fault netlist-checks
 SIGNOFF_ARGS ?=
-# Release 1.1's design and ECO 1 are each judged with their own configuration. The two runs go side by side, and
-# each finishes whatever the other gives. Only one of them may write runs/signoff.csv at a time, so each has its
-# own arguments.
+# ECO 1 and release 1.1's design are each judged with their own configuration, one after the other, since one run
+# takes up to 31 GB. The second runs whatever the first gives.
 SIGNOFF_ECO1_ARGS ?= $(SIGNOFF_ARGS)
-.PHONY: signoff-dre signoff-eco1
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def handoff $(OWN_CHECKS) eco1 eco1-checks
-	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-dre signoff-eco1
-
-signoff-dre:
-	signoff run signoff/dre.toml $(SIGNOFF_ARGS)
-
-signoff-eco1:
-	signoff run signoff/dre_eco1.toml $(SIGNOFF_ECO1_ARGS)
+	status=0; \
+	  signoff run signoff/dre_eco1.toml $(SIGNOFF_ECO1_ARGS) || status=1; \
+	  signoff run signoff/dre.toml $(SIGNOFF_ARGS) || status=1; \
+	  exit $$status
 
 ci: signoff-quick check-model check-model-fault place timing picture check-floorplan check-floorplan-fault early gds route-reports final-picture \
     check-flow check-flow-fault check-skew check-skew-fault check-hold-buffers check-hold-buffers-fault \
