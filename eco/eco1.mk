@@ -149,3 +149,14 @@ eco1-signoff-quick: $(ECO1)/design.json
 .PHONY: eco1-ci
 eco1-ci: $(ECO1)/6_final.gds eco1-frozen-table eco1-frozen-table-fault eco1-signoff-quick
 	$(ECO1_MAKE) check-flow check-flow-fault
+
+# PICTURE
+# Band 0's count registers and the ECO's cells beside them, placement only.
+VIEWER_EXE ?= $(shell command -v openroad)
+ECO1_PICTURE_AREA := 640 1170 940 1350
+doc/eco1.png: $(ECO1)/6_final.def eco/picture.tcl
+	LAYOUT_IN=$< IMAGE_OUT=$(ECO1)/eco1.png IMAGE_AREA="$(ECO1_PICTURE_AREA)" NEW_CELLS='*eco1_[0-9]*' \
+	  REGISTERS="$(addprefix *,$(ECO1_REGISTERS))" QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER_EXE) -gui -no_init -no_splash -exit eco/picture.tcl > $(ECO1)/picture.log 2>&1 \
+	  || { tail -20 $(ECO1)/picture.log; exit 1; }
+	magick $(ECO1)/eco1.png -resize 900x -colors 64 -strip $@
