@@ -8,6 +8,35 @@ and test it. The ports and registers are specified in the interface
 specification, and the outline is derived in the implementation plan. The
 views named here are built by ``make handoff`` from the signed-off layout.
 
+Release 1.2
+-----------
+
+Release 1.2 is ECO 1 on the routed layout of release 1.1. The three status
+counts of each band (UNDERFLOW, SATURATION and TRAJ_ERROR) stop at 65,535
+instead of wrapping, as the interface specification gives from release 1.2.
+Everything else is release 1.1's: ports, pins and their order, outline,
+clocks, resets, register addresses, supply straps and the placement of every
+cell that stayed. The 279 cells of the old count logic were replaced by 328
+new ones in free sites beside the count registers.
+
+For the chip, the change is one of function and of the timing models:
+
+- the LEF abstract is release 1.1's, byte for byte (``views/dre.lef``);
+- the Liberty models are rebuilt from the ECO's layout and committed under
+  ``views/eco1/``. Their arcs differ from release 1.1's by up to 27 ps in mode
+  ``func`` and 41 ps in mode ``shift`` (slow corner), because the router moved
+  some wires beside the new ones and the extraction sees the new neighbours.
+  The chip must time release 1.2 with these models;
+- the GDS, DEF, netlists, SPEF and hand-off SDC are new, under
+  ``build/eco1/handoff``. The SDC differs only in the reference registers of
+  some port budgets, whose clock arrivals moved by a few picoseconds.
+
+Through release 1.2's models each interface gives the setup and hold slack of
+the ECO's flat layout within 44 ps in both modes at the slow and fast corners,
+and the integration trial passes with them, with the same worst slacks as
+release 1.1's to within 2 ps (run 14). The chip's firmware may now read 65,535
+as "at least 65,535" and must pulse ``rst_smp_n`` to clear a count.
+
 Placement and pins
 ------------------
 
@@ -467,11 +496,14 @@ The trial does not show the following, which the chip must still check:
 Hand-off set
 ------------
 
+``make handoff`` builds the set of release 1.2 under ``build/eco1/handoff``,
+and release 1.1's under ``build/dre/handoff``, in the same layout.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - File under ``build/dre/handoff``
+     - File under ``build/eco1/handoff``
    * - GDS, routed database and DEF
      - ``layout/dre.gds``, ``layout/dre.odb``, ``layout/dre.def``
    * - LEF abstract
@@ -479,7 +511,7 @@ Hand-off set
    * - Liberty models
      - ``lib/dre_func_CORNER.lib`` and ``lib/dre_shift_CORNER.lib`` for the
        corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
-       (committed under ``views/``)
+       (committed under ``views/eco1/``, and release 1.1's under ``views/``)
    * - netlist
      - ``netlist/dre.v``, and ``netlist/dre.pg.v`` with supply connections
    * - SPEF

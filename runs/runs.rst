@@ -120,3 +120,11 @@ the clock that binds. Area is the standard-cell area without the SRAMs.
      - 0
      - 0 (router and KLayout)
      - 2.071
+   * - `14 <14-eco1.rst>`_ release 1.2, ECO 1 on release 1.1's layout, clean checkout
+     - ECO stage, GDS, hand-off, full sign-off of the ECO and release runs, PASS
+     - +0.784 (sign-off)
+     - 0.0
+     - +0.051 (func and shift, fast, sign-off)
+     - 0
+     - 0 (router and KLayout)
+     - 2.071
