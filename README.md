@@ -94,9 +94,10 @@ the routed netlist. It then builds ECO 1 (`make eco1`), checks its routed
 timing and frozen exceptions, and runs the sign-off command's bench, coverage
 and mutant checks on the patched sources. `make signoff` rebuilds release
 1.1's design and ECO 1 from a clean checkout, runs the project's own checks on
-both, and then the whole sign-off of each, ECO 1 first (about four hours, and
-up to 31 GB for each run; `SIGNOFF_ARGS=--record` and `SIGNOFF_ECO1_ARGS=--record`
-renew their rows of [runs/signoff.csv](runs/signoff.csv)). Each stage reruns
+both, and then the whole sign-off of each, ECO 1 first. ECO 1's took 3 h and
+up to 40 GB in run 14, most of the time in the kit's extra DRC rules.
+`SIGNOFF_ARGS=--record` and `SIGNOFF_ECO1_ARGS=--record` renew the two rows of
+[runs/signoff.csv](runs/signoff.csv). Each stage reruns
 only when its inputs' content changes. `build/` holds every result and is never
 committed. `make doc/layout.png` redraws the picture above from the routed
 layout, and `make doc/eco1.png` the ECO's cells beside band 0's count
