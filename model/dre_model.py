@@ -55,6 +55,7 @@ OFFSET_UNDERFLOW = 4
 OFFSET_SATURATION = 5
 OFFSET_TRAJ_ERROR = 6
 COUNT_NAMES = ("underflow", "saturation", "traj_error")
+COUNT_MAX = 0xFFFF
 
 # word count crossing
 GRAY_STATES = 3072
@@ -577,7 +578,7 @@ class RingNode:
         """The clk_ring copy of a band's statistics counts."""
         for name, value in zip(COUNT_NAMES, (underflow, saturation, traj_error)):
             if value is not None:
-                self.counts[band][name] = value & 0xFFFF
+                self.counts[band][name] = min(value, COUNT_MAX)
 
     def constants(self):
         """The committed set, as sent to the other domains."""

@@ -296,9 +296,9 @@ def check_ring(node):
     expect(node.read(0x00) == 0xDE00 + model.NUM_BANDS, "IDENT written")
     expect(node.read(0x13 + 8 * (model.NUM_BANDS - 1)) == 34953, "GAIN reset")
     node.set_counts(1, underflow=3, saturation=0x10004, traj_error=5)
-    expect([node.read(0x14 + 8 + offset) for offset in range(3)] == [3, 4, 5], "counts")
+    expect([node.read(0x14 + 8 + offset) for offset in range(3)] == [3, 0xFFFF, 5], "counts")
     node.process(ring_packet(1, 0x15 + 8, 9))
-    expect(node.read(0x15 + 8) == 4, "count written")
+    expect(node.read(0x15 + 8) == 0xFFFF, "count written")
     for address in (0x03, 0x0F, 0x17, 0x10 + 8 * model.NUM_BANDS, 0xFF):
         expect(node.process(ring_packet(0, address, 0xAAAA))[1] == 0, f"unmapped {address:#x}")
 

@@ -287,9 +287,15 @@ module dre_band #(
       saturation_count <= '0;
       traj_error_count <= '0;
     end else begin
-      underflow_count <= underflow_count + 16'(underflow);
-      saturation_count <= saturation_count + 16'(saturated);
-      traj_error_count <= traj_error_count + 16'(traj_error);
+      if (underflow && underflow_count != 16'hFFFF) begin
+        underflow_count <= underflow_count + 16'd1;
+      end
+      if (saturated && saturation_count != 16'hFFFF) begin
+        saturation_count <= saturation_count + 16'd1;
+      end
+      if (traj_error && traj_error_count != 16'hFFFF) begin
+        traj_error_count <= traj_error_count + 16'd1;
+      end
     end
   end
 
