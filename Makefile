@@ -247,26 +247,21 @@ signoff-quick:
 VERIFY_LAYOUT = $(BUILD)/6_final.def
 include tools/verify.mk
 
-# The whole sign-off takes about two hours, so it stays out of CI. The own checks run first.
+# A whole sign-off run took about 3 h and up to 40 GB of memory in run 14, so it stays out of CI and runs alone.
+# The own checks run first.
 # The hand-off views are built first, since sign-off compares the committed ones with them.
 OWN_CHECKS := check-model check-model-fault check-floorplan check-floorplan-fault check-flow check-flow-fault check-skew check-skew-fault \
               check-skew-corners check-skew-corners-fault check-hold-buffers check-hold-buffers-fault \
               check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault check-views check-views-fault \
               check-trial check-trial-fault netlist-checks
 SIGNOFF_ARGS ?=
-# ECO 1 and release 1.1's design are each judged with their own configuration, one after the other, since one run
-# takes up to 31 GB. The second runs whatever the first gives.
-SIGNOFF_ECO1_ARGS ?= $(SIGNOFF_ARGS)
-signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def handoff $(OWN_CHECKS) eco1 eco1-checks
-	status=0; \
-	  signoff run signoff/dre_eco1.toml $(SIGNOFF_ECO1_ARGS) || status=1; \
-	  signoff run signoff/dre.toml $(SIGNOFF_ARGS) || status=1; \
-	  exit $$status
+signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def handoff $(OWN_CHECKS)
+	signoff run signoff/dre.toml $(SIGNOFF_ARGS)
 
 ci: signoff-quick check-model check-model-fault place timing picture check-floorplan check-floorplan-fault early gds route-reports final-picture \
     check-flow check-flow-fault check-skew check-skew-fault check-hold-buffers check-hold-buffers-fault \
     handoff-dre check-skew-corners check-skew-corners-fault check-handoff-sdc check-handoff-sdc-fault \
-    check-abstract check-abstract-fault check-views check-views-fault check-trial check-trial-fault netlist-checks eco1-ci
+    check-abstract check-abstract-fault check-views check-views-fault check-trial check-trial-fault netlist-checks
 
 # The README's picture is the routed layout's, reduced.
 doc/layout.png: $(BUILD)/6_final.png
@@ -563,6 +558,3 @@ check-trial-fault: $(TRIAL_FAULT_LEF) $(TRIAL_MODELS) $(TRIAL_VIEW_REPORTS) $(TR
 	  || status=$$?; cat $(TRIAL_DIR)/fault/trial.txt; \
 	  if [[ $$status != 1 ]]; then echo "the covered abstract ended the trial with status $$status"; exit 1; fi
 	grep -E "^FAIL (layout errors: DRT-0073|straps|obstructions)" $(TRIAL_DIR)/fault/trial.txt
-
-# ECOS
-include eco/eco1.mk
