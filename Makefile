@@ -33,8 +33,8 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
        SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/dre.v) $(ORFS_TOOL_VARS)
 FLOOR_FILES := flow/config.mk flow/flow.sdc flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
-               flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl
-PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/port_buffers.tcl flow/region_members.tcl
+               flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/spare_cells.tcl
+PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/spare_clocks.tcl flow/port_buffers.tcl flow/region_members.tcl
 CTS_FILES := flow/config.mk flow/flow.sdc flow/sram_clock_detach.tcl flow/sram_clock_taps.tcl flow/clock_arrivals.tcl \
              tools/tools.mk
 ROUTE_FILES := flow/config.mk flow/fastroute.tcl
@@ -79,7 +79,7 @@ $(BUILD)/2_floorplan.def: $(BUILD)/floorplan.sha
 	$(ORFS) do-yosys do-1_synth do-floorplan
 	LAYOUT_IN=$(ORFS_RESULTS)/2_floorplan.odb LAYOUT_OUT=$@ $(PNR_COMMAND) flow/export_def.tcl > $(BUILD)/export_floorplan.log
 	mkdir -p $(REPORTS)
-	cp $(ORFS_REPORTS)/outline.txt $(REPORTS)/outline.txt
+	cp $(ORFS_REPORTS)/outline.txt $(ORFS_REPORTS)/spare_cells.txt $(REPORTS)/
 
 # PLACEMENT
 $(BUILD)/place.sha: $(BUILD)/2_floorplan.def FORCE
@@ -88,7 +88,11 @@ $(BUILD)/place.sha: $(BUILD)/2_floorplan.def FORCE
 $(BUILD)/3_place.def: $(BUILD)/place.sha
 	$(ORFS) do-place
 	LAYOUT_IN=$(ORFS_RESULTS)/3_place.odb LAYOUT_OUT=$@ $(PNR_COMMAND) flow/export_def.tcl > $(BUILD)/export_place.log
-	cp $(ORFS_REPORTS)/scan_chains.txt $(REPORTS)/scan_chains.txt
+	cp $(ORFS_REPORTS)/scan_chains.txt $(ORFS_REPORTS)/spare_clocks.txt $(REPORTS)/
+
+# Reports written beside a stage's layout.
+$(REPORTS)/outline.txt $(REPORTS)/spare_cells.txt: $(BUILD)/2_floorplan.def ;
+$(REPORTS)/scan_chains.txt $(REPORTS)/spare_clocks.txt: $(BUILD)/3_place.def ;
 
 # CLOCK TREE
 $(BUILD)/cts.sha: $(BUILD)/3_place.def FORCE

@@ -55,6 +55,11 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 # area, as the logic spread along the strips. The macros and pins still set the rows.
 export BAND_ROWS ?= 0
 
+# SPARE CELLS
+# Groups of spare cells on a grid over the standard-cell rows, about 1% of the cell area, for metal-only fixes.
+export POST_TAPCELL_TCL = $(FLOW_DIR)/spare_cells.tcl
+export SPARE_AREA_PCT = 1.0
+
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 

@@ -34,6 +34,8 @@ proc clock_source {iterm} {
   return ""
 }
 
+source [file join [file dirname [info script]] spare_clocks.tcl]
+
 # Repair may already have resized some registers (sg13g2_sdfrbp_2), so any cell with a scan input counts.
 set registers {}
 set clock_of {}

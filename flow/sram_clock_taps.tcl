@@ -6,6 +6,17 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set root_master [$db findMaster $::env(SRAM_CLOCK_ROOT_CELL)]
 
+# SPARE FLIP-FLOPS
+# The tree has reached the spare flip-flops, so they are kept from repair from here on.
+set protected 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_flop$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr protected
+  }
+}
+utl::info FLW 944 "$protected spare flip-flops kept from repair"
+
 set sram_nets {}
 foreach clock {clk_smp clk_mem} {
   set port_net [[$block findBTerm $clock] getNet]
