@@ -3,12 +3,14 @@ SYNTH_TOOL ?= gatesyn
 SYNTH_EFFORT ?= medium
 SYNTH_COMMAND = $(SYNTH_TOOL) tools/synth.tcl
 SYNTH_TOOL_FILES = tools/synth.tcl tools/tools.mk
+SYNTH_VERSION = $(SYNTH_TOOL) --version
 
 # PLACE AND ROUTE
 # The stock flow runs on the layout tool through OPENROAD_EXE. Its databases are its own, so stages hand over DEF.
 PNR_TOOL ?= laypnr
 PNR_EXE ?= $(shell command -v $(PNR_TOOL))
 PNR_COMMAND = $(PNR_EXE) -no_init -exit -threads $(THREADS)
+PNR_VERSION = $(PNR_EXE) --version
 
 # CLOCK TREE
 # The tree builder spends skew on timing unless -max_skew bounds it. CTS_ARGS replaces the flow's own tree
