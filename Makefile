@@ -33,7 +33,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
        SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/dre.v) $(ORFS_TOOL_VARS)
 FLOOR_FILES := flow/config.mk flow/flow.sdc flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
-               flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/spare_cells.tcl
+               flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/spare_cells.tcl views/dre.lef
 PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/spare_clocks.tcl flow/port_buffers.tcl flow/region_members.tcl
 CTS_FILES := flow/config.mk flow/flow.sdc flow/sram_clock_detach.tcl flow/sram_clock_taps.tcl flow/clock_arrivals.tcl \
              tools/tools.mk

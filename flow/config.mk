@@ -47,8 +47,8 @@ export MACRO_CHANNEL = 60
 export MACRO_HALO_PINS = 40
 export MACRO_HALO_BACK = 20
 export MACRO_HALO_SIDE = 10
-export PIN_LAYER_ACROSS = Metal3
-export PIN_LAYER_UP = Metal2
+# The pins stay where the committed abstract has them.
+export PIN_ABSTRACT = $(PROJECT_DIR)/views/dre.lef
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 
 # Holding each band's cells to its row (BAND_ROWS = 1) cost 2 to 3 ns of placed WNS at the present cell
