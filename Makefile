@@ -257,7 +257,7 @@ include tools/verify.mk
 OWN_CHECKS := check-model check-model-fault check-floorplan check-floorplan-fault check-flow check-flow-fault check-skew check-skew-fault \
               check-skew-corners check-skew-corners-fault check-hold-buffers check-hold-buffers-fault \
               check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault check-views check-views-fault \
-              check-trial check-trial-fault netlist-checks
+              check-trial check-trial-fault check-fingerprint check-fingerprint-fault netlist-checks
 SIGNOFF_ARGS ?=
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def handoff $(OWN_CHECKS)
 	signoff run signoff/dre.toml $(SIGNOFF_ARGS)
@@ -265,7 +265,8 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def handoff $(OWN_CHECKS)
 ci: signoff-quick check-model check-model-fault place timing picture check-floorplan check-floorplan-fault early gds route-reports final-picture \
     check-flow check-flow-fault check-skew check-skew-fault check-hold-buffers check-hold-buffers-fault \
     handoff-dre check-skew-corners check-skew-corners-fault check-handoff-sdc check-handoff-sdc-fault \
-    check-abstract check-abstract-fault check-views check-views-fault check-trial check-trial-fault netlist-checks
+    check-abstract check-abstract-fault check-views check-views-fault check-trial check-trial-fault \
+    check-fingerprint check-fingerprint-fault netlist-checks
 
 # The README's picture is the routed layout's, reduced.
 doc/layout.png: $(BUILD)/6_final.png
@@ -562,3 +563,51 @@ check-trial-fault: $(TRIAL_FAULT_LEF) $(TRIAL_MODELS) $(TRIAL_VIEW_REPORTS) $(TR
 	  || status=$$?; cat $(TRIAL_DIR)/fault/trial.txt; \
 	  if [[ $$status != 1 ]]; then echo "the covered abstract ended the trial with status $$status"; exit 1; fi
 	grep -E "^FAIL (layout errors: DRT-0073|straps|obstructions)" $(TRIAL_DIR)/fault/trial.txt
+
+# RELEASE FINGERPRINT
+# Digests of the routed database, the DEF and each GDS layer, with the tools and thread count that made them. A
+# metal-only fix must start from a rebuild that matches the fingerprint committed at the release.
+FINGERPRINT ?= signoff/dre.fingerprint
+FINGERPRINT_TOOLS := $(BUILD)/tools.txt
+FINGERPRINT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+FINGERPRINT_FAULT_LAYER ?= 10/0
+FINGERPRINT_FAULT_DISTANCE ?= 0.01
+FINGERPRINT_FAULT_DIR := $(BUILD)/fault/fingerprint
+fingerprint_of = python3 scripts/fingerprint.py $(1) --odb $(FINAL_ODB) --def $(FINAL_DEF) --gds $(2) \
+                 --tools $(FINGERPRINT_TOOLS) --layer-names $(FINGERPRINT_LAYERS)
+
+.PHONY: fingerprint check-fingerprint check-fingerprint-fault
+fingerprint: $(BUILD)/fingerprint.txt
+
+# A failing version command must stop the recipe, so each one is a plain assignment. The list is rewritten only
+# when it changes, so the fingerprint is not written again for nothing.
+$(FINGERPRINT_TOOLS): FORCE
+	mkdir -p $(@D)
+	synthesis=$$($(SYNTH_VERSION)); layout=$$($(PNR_VERSION)); stream=$$(klayout -v); \
+	  printf 'synthesis %s\nlayout %s\nstream %s\nthreads %s\n' "$$synthesis" "$$layout" "$$stream" "$(THREADS)" > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/fingerprint.txt: $(FINGERPRINT_TOOLS) $(BUILD)/6_final.gds $(BUILD)/6_final.def scripts/fingerprint.py
+	$(call fingerprint_of,write,$(FINAL_GDS)) -o $@
+
+check-fingerprint: $(FINGERPRINT_TOOLS) $(BUILD)/6_final.gds $(BUILD)/6_final.def
+	mkdir -p $(REPORTS)
+	$(call fingerprint_of,compare,$(FINAL_GDS)) --fingerprint $(FINGERPRINT) | tee $(REPORTS)/fingerprint.txt
+
+# The build's own fingerprint is the reference here, so the check can run before a release commits one. The
+# layout written again with new dates and another library name must pass. A shape of FINGERPRINT_FAULT_LAYER
+# moved by FINGERPRINT_FAULT_DISTANCE (um) must fail on that layer and on nothing else.
+check-fingerprint-fault: $(BUILD)/fingerprint.txt
+	mkdir -p $(FINGERPRINT_FAULT_DIR)
+	python3 scripts/plant_fault.py gds-dates $(FINAL_GDS) $(FINGERPRINT_FAULT_DIR)/dates.gds
+	if cmp -s $(FINAL_GDS) $(FINGERPRINT_FAULT_DIR)/dates.gds; then echo "the GDS was not rewritten"; exit 1; fi
+	$(call fingerprint_of,compare,$(FINGERPRINT_FAULT_DIR)/dates.gds) --fingerprint $(BUILD)/fingerprint.txt \
+	  > $(FINGERPRINT_FAULT_DIR)/dates.txt || { grep -v "^PASS" $(FINGERPRINT_FAULT_DIR)/dates.txt; exit 1; }
+	tail -1 $(FINGERPRINT_FAULT_DIR)/dates.txt
+	python3 scripts/plant_fault.py gds $(FINAL_GDS) $(FINGERPRINT_FAULT_DIR)/moved.gds --layer $(FINGERPRINT_FAULT_LAYER) \
+	  --distance $(FINGERPRINT_FAULT_DISTANCE)
+	if $(call fingerprint_of,compare,$(FINGERPRINT_FAULT_DIR)/moved.gds) --fingerprint $(BUILD)/fingerprint.txt \
+	    > $(FINGERPRINT_FAULT_DIR)/moved.txt; then echo "planted fault passed"; exit 1; fi
+	grep -v "^PASS" $(FINGERPRINT_FAULT_DIR)/moved.txt
+	[[ $$(grep -c "^FAIL" $(FINGERPRINT_FAULT_DIR)/moved.txt) == 1 ]]
+	grep -q "^FAIL gds layer $(FINGERPRINT_FAULT_LAYER)[ :]" $(FINGERPRINT_FAULT_DIR)/moved.txt

@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+import klayout.db as db
+
 CELL = re.compile(r"^ (\w+) (\\\S+ |\w+) ?\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^()\s]+)\s*\)")
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
@@ -233,10 +235,42 @@ def open_wire(text, def_path, tech_lef):
     return "".join(lines)
 
 
+# GDS
+# One shape of the layer in the top cell moves, so that the count of shapes stays and only their places differ.
+def move_shape(source, output, layer_text, distance):
+    match = re.match(r"^(\d+)/(\d+)$", layer_text or "")
+    if not match:
+        sys.exit("gds: --layer must be given as LAYER/DATATYPE")
+    layout = db.Layout()
+    layout.read(source)
+    top = layout.top_cell()
+    layer = layout.find_layer(int(match.group(1)), int(match.group(2)))
+    if layer is None or top.shapes(layer).is_empty():
+        sys.exit("gds: no shape on %s in %s" % (layer_text, top.name))
+    shape = next(iter(top.shapes(layer).each()))
+    before = str(shape.bbox())
+    shape.transform(db.Trans(int(round(distance / layout.dbu)), 0))
+    print("moved the shape at %s on %s in %s by %g um to %s" % (before, layer_text, top.name, distance, shape.bbox()))
+    layout.write(output)
+
+
+# The same layout written again, with the current date in every structure and another library name.
+def restamp(source, output):
+    layout = db.Layout()
+    layout.read(source)
+    dated = layout.meta_info_value("mod_time")
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = True
+    options.gds2_libname = "RESTAMPED"
+    layout.write(output, options)
+    print("wrote %s, dated %s, again as %s, dated %s" % (source, dated, output, layout.meta_info_value("mod_time")))
+
+
 def main():
     parser = argparse.ArgumentParser(
-        description="Writes a copy of a netlist, RTL file or abstract with one known fault.")
-    parser.add_argument("kind", choices=["gate", "chain", "reset", "abstract"])
+        description="Writes a copy of a netlist, RTL file, abstract or GDS with one known fault, or a GDS that "
+                    "differs only in its dates.")
+    parser.add_argument("kind", choices=["gate", "chain", "reset", "abstract", "gds", "gds-dates"])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--instance", help="gate: the gate to flip")
@@ -247,7 +281,16 @@ def main():
     parser.add_argument("--register", help="reset: the register whose reset goes")
     parser.add_argument("--def", dest="def_path", help="abstract: the routed DEF")
     parser.add_argument("--tech-lef", help="abstract: the technology LEF, for the wire's width")
+    parser.add_argument("--layer", help="gds: the layer of the moved shape, as LAYER/DATATYPE")
+    parser.add_argument("--distance", type=float, default=0.01, help="gds: how far the shape moves, in um")
     args = parser.parse_args()
+
+    if args.kind == "gds":
+        move_shape(args.source, args.output, args.layer, args.distance)
+        return
+    if args.kind == "gds-dates":
+        restamp(args.source, args.output)
+        return
 
     text = open(args.source).read()
     if args.kind == "gate":
