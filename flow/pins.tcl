@@ -31,7 +31,7 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   if {![dict exists $shapes $name] || [llength [dict get $shapes $name]] != 1} {
-    utl::error FLW 905 "pin $name has no single shape in $::env(PIN_ABSTRACT)"
+    utl::error FLW 906 "pin $name has no single shape in $::env(PIN_ABSTRACT)"
   }
   lassign [lindex [dict get $shapes $name] 0] layer x0 y0 x1 y1
   place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
@@ -39,9 +39,9 @@ foreach bterm [$block getBTerms] {
   incr placed
 }
 if {$placed != [dict size $shapes]} {
-  utl::error FLW 906 "the abstract has [dict size $shapes] signal pins and the netlist $placed"
+  utl::error FLW 908 "the abstract has [dict size $shapes] signal pins and the netlist $placed"
 }
-utl::info FLW 907 "$placed pins placed at their frozen places"
+utl::info FLW 909 "$placed pins placed at their frozen places"
 
 # Fixed pins are left alone by the pin step of placement.
 foreach bterm [$block getBTerms] {

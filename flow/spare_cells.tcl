@@ -129,14 +129,16 @@ foreach row [$block getRows] {
 }
 
 # GRID
-# The pitch starts from the free area shared out between the wanted groups, and is then the largest at which that
-# many groups still find a row span under their grid point. A group sits on the span nearest its point, whole, on the site grid.
+# Each point of a square grid over the core takes the nearest place on a free row span where the whole group fits,
+# on the site grid, unless a group already stands within half a pitch of that place. Points over a macro so move
+# to the zones and strips beside it, and the edges of the core keep their groups. The pitch starts from the free
+# area shared out between the wanted groups, and is then the largest at which that many groups still find a place.
 proc group_sites {spans pitch group_width row_height core site_width} {
   set sites {}
   set x0 [$core xMin]
   set y0 [$core yMin]
-  set columns [expr {int(([$core xMax] - $x0) / $pitch)}]
-  set lines [expr {int(([$core yMax] - $y0) / $pitch)}]
+  set columns [expr {int(ceil(([$core xMax] - $x0) / $pitch))}]
+  set lines [expr {int(ceil(([$core yMax] - $y0) / $pitch))}]
   set x_margin [expr {([$core xMax] - $x0 - $columns * $pitch) / 2.0}]
   set y_margin [expr {([$core yMax] - $y0 - $lines * $pitch) / 2.0}]
   for {set line 0} {$line < $lines} {incr line} {
@@ -144,7 +146,7 @@ proc group_sites {spans pitch group_width row_height core site_width} {
     for {set column 0} {$column < $columns} {incr column} {
       set x [expr {$x0 + $x_margin + ($column + 0.5) * $pitch}]
       set best ""
-      set best_distance [expr {$pitch / 4.0}]
+      set best_distance inf
       foreach span $spans {
         lassign $span row row_y px0 px1
         if {$px1 - $px0 < $group_width} continue
@@ -158,7 +160,17 @@ proc group_sites {spans pitch group_width row_height core site_width} {
           set best [list $row $left $row_y]
         }
       }
-      if {$best ne ""} {
+      if {$best eq ""} continue
+      lassign $best row left row_y
+      set crowded 0
+      foreach site $sites {
+        lassign $site other other_left other_y
+        if {abs($other_left - $left) < $pitch / 2 && abs($other_y - $row_y) < $pitch / 2} {
+          set crowded 1
+          break
+        }
+      }
+      if {!$crowded} {
         lappend sites $best
       }
     }
