@@ -251,13 +251,18 @@ signoff-quick:
 VERIFY_LAYOUT = $(BUILD)/6_final.def
 include tools/verify.mk
 
+# RTL PROOF
+# The tree's RTL against release 1.1's with ECO 1's patch.
+include tools/rtl_proof.mk
+
 # A whole sign-off run took about 3 h and up to 40 GB of memory in run 14, so it stays out of CI and runs alone.
 # The own checks run first.
 # The hand-off views are built first, since sign-off compares the committed ones with them.
 OWN_CHECKS := check-model check-model-fault check-floorplan check-floorplan-fault check-flow check-flow-fault check-skew check-skew-fault \
               check-skew-corners check-skew-corners-fault check-hold-buffers check-hold-buffers-fault \
               check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault check-views check-views-fault \
-              check-trial check-trial-fault check-fingerprint check-fingerprint-fault netlist-checks
+              check-trial check-trial-fault check-spares check-spares-fault check-fingerprint check-fingerprint-fault \
+              netlist-checks rtl-proof rtl-proof-fault
 SIGNOFF_ARGS ?=
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def handoff $(OWN_CHECKS)
 	signoff run signoff/dre.toml $(SIGNOFF_ARGS)
@@ -266,7 +271,7 @@ ci: signoff-quick check-model check-model-fault place timing picture check-floor
     check-flow check-flow-fault check-skew check-skew-fault check-hold-buffers check-hold-buffers-fault \
     handoff-dre check-skew-corners check-skew-corners-fault check-handoff-sdc check-handoff-sdc-fault \
     check-abstract check-abstract-fault check-views check-views-fault check-trial check-trial-fault \
-    check-fingerprint check-fingerprint-fault netlist-checks
+    check-spares check-spares-fault check-fingerprint check-fingerprint-fault netlist-checks
 
 # The README's picture is the routed layout's, reduced.
 doc/layout.png: $(BUILD)/6_final.png
@@ -563,6 +568,29 @@ check-trial-fault: $(TRIAL_FAULT_LEF) $(TRIAL_MODELS) $(TRIAL_VIEW_REPORTS) $(TR
 	  || status=$$?; cat $(TRIAL_DIR)/fault/trial.txt; \
 	  if [[ $$status != 1 ]]; then echo "the covered abstract ended the trial with status $$status"; exit 1; fi
 	grep -E "^FAIL (layout errors: DRT-0073|straps|obstructions)" $(TRIAL_DIR)/fault/trial.txt
+
+# SPARE CELLS
+# The spare groups of the routed layout against the flow's lists of cells, clocks and chains.
+SPARE_REPORTS := $(REPORTS)/spare_cells.txt $(REPORTS)/spare_clocks.txt $(REPORTS)/scan_chains.txt
+.PHONY: check-spares check-spares-fault
+check-spares: $(BUILD)/6_final.def $(SPARE_REPORTS)
+	python3 scripts/spare_report.py --def $< --reports $(REPORTS) --config flow/config.mk \
+	  --output $(REPORTS)/spare_report.txt
+
+# Each planted fault must fail the check named after it, or the report itself is broken.
+SPARE_FAULTS := missing_group:groups moved:placement used:outputs
+check-spares-fault: $(BUILD)/6_final.def $(SPARE_REPORTS)
+	mkdir -p $(BUILD)/fault
+	for entry in $(SPARE_FAULTS); do \
+	  fault=$${entry%%:*}; check=$${entry##*:}; planted=$(BUILD)/fault/spare_$$fault; \
+	  python3 scripts/spare_report.py --def $< --plant $$fault --planted $$planted.def; \
+	  if python3 scripts/spare_report.py --def $$planted.def --reports $(REPORTS) --config flow/config.mk \
+	      --step 4 > $$planted.log; then \
+	    echo "planted fault $$fault passed the report"; exit 1; \
+	  fi; \
+	  grep "^FAIL $$check:" $$planted.log || { echo "planted fault $$fault was not named by $$check"; exit 1; }; \
+	  rm $$planted.def; \
+	done
 
 # RELEASE FINGERPRINT
 # Digests of the routed database, the DEF and each GDS layer, with the tools and thread count that made them. A

@@ -12,7 +12,8 @@ BAND_RANGE = range(3, 6)
 MAX_DIE_MM2 = 7.0
 UTILIZATION_TOLERANCE = 0.01
 ASPECT_TOLERANCE = 0.03
-# Repair, ties and the scan swap add area after the outline is fixed; more than this means the outline is stale.
+# Repair, ties, the spare cells and the scan swap add area after the outline is fixed; more than this means the
+# outline is stale.
 PLACED_GROWTH = 0.10
 SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 ROUTING_LAYERS = ("Metal2", "TopMetal1")
@@ -176,14 +177,19 @@ def check(layout, settings, sizes, outline):
     cell_area = sum(sizes[part["master"]][0] * sizes[part["master"]][1] for part in cells
                     if not part["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
     cell_area *= layout.get("cell_area_scale", 1.0)
+    spares = [part for part in cells if part["name"].startswith("spare_")]
+    spare_area = sum(sizes[part["master"]][0] * sizes[part["master"]][1] for part in spares)
     target = float(settings["OUTLINE_UTILIZATION"])
     if outline:
         start = float(outline["utilization"])
         judge("start_utilization", abs(start - target) <= UTILIZATION_TOLERANCE,
               f"{start:.3f} of the core from the scan netlist ({float(outline['scan_cell_area_um2']) / 1e6:.3f} mm2 of cells)")
     placed = (cell_area + macro_area) / (core_width * core_height)
+    spare_share = spare_area / (core_width * core_height)
     judge("placed_utilization", target <= placed <= target + PLACED_GROWTH + 1e-9,
-          f"{placed:.3f} of the core, {cell_area / 1e6:.3f} mm2 of cells and {macro_area / 1e6:.3f} mm2 of SRAM")
+          f"{placed:.3f} of the core with spares, {cell_area / 1e6:.3f} mm2 of cells and {macro_area / 1e6:.3f} mm2 "
+          f"of SRAM; spares {spare_share:.4f} of the core ({len(spares)} cells, {spare_area / 1e6:.4f} mm2), "
+          f"{placed - spare_share:.3f} without them")
 
     # MACROS
     width, height = sizes[SRAM]
