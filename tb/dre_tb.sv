@@ -17,13 +17,16 @@ module dre_tb;
   localparam int COUNT_MAX = 65535;
   localparam int LIMIT_REF = 1000;
   localparam int LIMIT_ERRORS = 65600;
-  localparam int LIMIT_CYCLES = 1200000;        // watchdog allowance
+  localparam int LIMIT_UNDERFLOWS = 70000;      // clk_smp cycles before band 0 is disabled
+  localparam int LIMIT_CYCLES = 1300000;        // watchdog allowance
   localparam real COPY_AGE_NS = 2000.0;
   localparam real MEM_PERIOD = 10.0;
-  // The writer rests 24 clk_mem cycles after each session, which is most of a restart at 10 ns. The session
-  // handshake holds at any clock ratio, so clk_mem runs at 1 ns while the errors are driven. Its half period
-  // stays a multiple of 20 ps, so its edges keep clear of the other clocks.
-  localparam real LIMIT_MEM_PERIOD = 1.0;
+  // While the errors are driven, clk_mem runs at 2.4 ns as a bench device, not an operating point. Each error
+  // restarts the session, and the writer rests 24 clk_mem cycles, so a restart takes 47 clk_smp cycles at 10 ns
+  // and 17 at 2.4 ns. The simulation costs about the same for every clock edge, and a restart takes the fewest
+  // edges of both clocks near 2.4 ns. The half period stays a multiple of 20 ps, so clk_mem edges keep clear of
+  // the other clocks.
+  localparam real LIMIT_MEM_PERIOD = 2.4;
 
   // script operations
   localparam logic [7:0] OP_END    = 8'h00;
@@ -436,6 +439,11 @@ module dre_tb;
     return sample >>> 2;
   endfunction
 
+  // The sample's place is formatted only on a failure, because formatting it at every edge cost more than the checks.
+  task automatic fail_sample(input int band, input int registered, input int sample, input string message);
+    fail($sformatf("band %0d, edge %0d, sample %0d: %s", band, registered, sample, message));
+  endtask
+
   task automatic check_band(input int band, input int registered);
     logic        valid;
     logic [23:0] data;
@@ -448,7 +456,6 @@ module dre_tb;
     int          newest;
     int          sample;
     int          edge_seen;
-    string       where;
 
     valid = dac_valid[band];
     data = dac_data[24*band +: 24];
@@ -458,10 +465,9 @@ module dre_tb;
     kind = int'(entry[47:46]);
     m = int'($signed(entry[45:24]));
     in_window = registered >= window_from[band] && registered < window_to[band];
-    where = $sformatf("band %0d, edge %0d, sample %0d", band, registered, sample);
 
     if (x_checks && ($isunknown(valid) || $isunknown(data))) begin
-      fail($sformatf("%s: dac_valid or dac_data is X", where));
+      fail_sample(band, registered, sample, "dac_valid or dac_data is X");
       return;
     end
 
@@ -491,17 +497,22 @@ module dre_tb;
     else if (present || in_window) required_invalid[band] = required_invalid[band] + 1;
 
     // port
-    if (!valid && data != 24'd0) fail($sformatf("%s: dac_data %s while dac_valid is low", where, iq_text(data)));
+    if (!valid && data != 24'd0)
+      fail_sample(band, registered, sample, $sformatf("dac_data %s while dac_valid is low", iq_text(data)));
     if (valid && need == NEED_INVALID) begin
-      if (present) fail($sformatf("%s: valid %s where the sample must be invalid (kind %0d, m %0d, words accepted %0d)",
-                                  where, iq_text(data), kind, m, stream_index[band]));
-      else fail($sformatf("%s: valid %s outside a session", where, iq_text(data)));
+      if (present)
+        fail_sample(band, registered, sample,
+                    $sformatf("valid %s where the sample must be invalid (kind %0d, m %0d, words accepted %0d)",
+                              iq_text(data), kind, m, stream_index[band]));
+      else fail_sample(band, registered, sample, $sformatf("valid %s outside a session", iq_text(data)));
     end else if (valid && !present) begin
-      fail($sformatf("%s: valid %s outside a session", where, iq_text(data)));
+      fail_sample(band, registered, sample, $sformatf("valid %s outside a session", iq_text(data)));
     end else if (valid && data != entry[23:0]) begin
-      fail($sformatf("%s: output %s, expected %s (m %0d)", where, iq_text(data), iq_text(entry[23:0]), m));
+      fail_sample(band, registered, sample,
+                  $sformatf("output %s, expected %s (m %0d)", iq_text(data), iq_text(entry[23:0]), m));
     end else if (!valid && need == NEED_VALID) begin
-      fail($sformatf("%s: dac_valid low where %s is expected (m %0d)", where, iq_text(entry[23:0]), m));
+      fail_sample(band, registered, sample, $sformatf("dac_valid low where %s is expected (m %0d)",
+                                                      iq_text(entry[23:0]), m));
     end
 
     // underflow tally
@@ -792,7 +803,8 @@ module dre_tb;
   // After its script, the saturation run drives one count of each band past 65,535. Band 0 underflows with no
   // playback word while its delay drifts slowly, band 1 is disabled while its acceleration pushes the rate
   // beyond the limit, and band 2 has a far delay at the first epoch of every session. The epoch strobe is held
-  // high, so each new session of band 2 ends at its first epoch.
+  // high, so each new session of band 2 ends at its first epoch. Band 0 is disabled once its count is full to
+  // save simulation time, since its datapath would otherwise run through every restart of band 2.
   function automatic string count_name(input logic [7:0] address);
     case (address[2:0])
       3'd4: return "UNDERFLOW";
@@ -882,7 +894,13 @@ module dre_tb;
     errors_from = smp_edge;
     mem_period = LIMIT_MEM_PERIOD;
     epochs_held = 1'b1;
-    repeat (LIMIT_ERRORS) @(negedge pb_ready[2]);
+    fork
+      repeat (LIMIT_ERRORS) @(negedge pb_ready[2]);
+      begin
+        repeat (LIMIT_UNDERFLOWS) @(negedge clk_smp);
+        queue_packet(1'b1, 8'h10, 16'd0, RING_PASS, '0, 0);
+      end
+    join
     @(negedge clk_smp);
     epochs_held = 1'b0;
     mem_period = MEM_PERIOD;
