@@ -277,6 +277,14 @@ ci: signoff-quick check-model check-model-fault place timing picture check-floor
 doc/layout.png: $(BUILD)/6_final.png
 	magick $< -resize 900x -colors 64 -strip $@
 
+# The spare groups over the placed cells, and the group nearest the centre with its tie nets.
+doc/spares.png: $(BUILD)/6_final.def flow/spare_picture.tcl
+	LAYOUT_IN=$< GRID_IMAGE_OUT=$(abspath $(BUILD))/spares.png GROUP_IMAGE_OUT=$(abspath $(BUILD))/spare_group.png \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -gui -no_init -no_splash -exit flow/spare_picture.tcl \
+	  > $(BUILD)/picture_spares.log 2>&1 || { tail -20 $(BUILD)/picture_spares.log; exit 1; }
+	magick $(BUILD)/spares.png -resize 900x -colors 64 -strip $@
+	magick $(BUILD)/spare_group.png -resize 1200x -strip doc/spare_group.png
+
 clean:
 	rm -rf $(BUILD)
 
