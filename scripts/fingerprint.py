@@ -251,6 +251,8 @@ def write(args):
         return 1
     directory = os.path.dirname(os.path.abspath(args.output))
     with tempfile.NamedTemporaryFile("w", dir=directory, delete=False) as file:
+        file.write("# Written by scripts/fingerprint.py (make fingerprint) from the routed layout; make check-fingerprint\n")
+        file.write("# compares a rebuild with it.\n")
         for name, value in items.items():
             file.write("%s = %s\n" % (name, value))
     os.replace(file.name, args.output)
