@@ -155,3 +155,77 @@ Second review
      - serious
      - the rotator multiplies by exp(-j 2 pi p)
      - ``doppler`` (against a delayed carrier computed apart from the model)
+
+Revision B review
+-----------------
+
+The plan's section on revision B was read again by one reader who had only the
+requirements and the plan, working cases at limits, errors and mode changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R18. The ECO scripts add the synthesized cone as new cells, so a first
+       fix of 12 gates gives 12 added cells and fails a frozen table of base
+       layers. A spare input allows about 226 um of Metal2 before a diode, and
+       a spare further away has no remedy.
+     - serious
+     - every group holds two antenna diodes; the metal-only mode of the edit
+       (map onto spare types, nearest free spare, dead gates left, only changed
+       nets routed) is the work of the release that first needs it
+     - ``make check-spares`` (diodes in every group); that release's own
+       sign-off with its base layers kept
+   * - R19. A rebuild with another thread count or tool build can place one
+       cell differently, and a frozen table against that rebuild passes while
+       the new metal masks fit base layers that are not on the wafers.
+     - serious
+     - the release records a fingerprint of the routed database and DEF, a
+       hash of each GDS layer without dates, and the tool versions and
+       thread count, and a rebuilt start is compared with it
+     - ``make check-fingerprint``, and ``check-fingerprint-fault`` (a shape
+       moved on one layer)
+   * - R20. Sign-off compares the netlist with the revised RTL itself, so a
+       fold of ECO 1 that differed from its patch outside the bench's reach
+       would pass.
+     - serious
+     - revision B's RTL is proved equal to release 1.1's RTL with ECO 1's
+       patch applied
+     - ``make rtl-proof`` (``runs/rtl-proof.rst``), and ``rtl-proof-fault``
+   * - R21. A spare flip-flop kept from repair before the tree is built stops
+       the tree builder.
+     - minor
+     - combinational spares are protected at insertion, spare flip-flops
+       after the tree
+     - ``make check-spares`` (clock of every spare flip-flop)
+   * - R22. Plain spare flip-flops would leave a later fix's register off the
+       chains.
+     - minor
+     - spare flip-flops are scan flip-flops with D tied low, stitched into
+       their own domain's chains
+     - ``make scan-shift`` (every chain flushed), ``make check-spares``
+       (chain of every spare flip-flop)
+   * - R23. By local majority clk_mem and clk_ring would get almost no spare
+       flip-flops, since clk_mem is the majority only in the pass-through
+       corridor.
+     - minor
+     - spare flip-flops shared by register count, each placed beside its own
+       domain's registers
+     - ``make check-spares`` (flip-flops by clock)
+   * - R24. 120 groups do not fit at a 175 um pitch once the exclusions are
+       taken out.
+     - minor
+     - count and pitch derived from the area left after the exclusions, and
+       utilization reported with the spares
+     - ``make check-floorplan``, ``make check-spares``
+   * - R25. Nothing held revision B's pins and outline to release 1.2's, and
+       fixed spare groups change the placement that pin placement follows.
+     - minor
+     - the pins are placed from the committed abstract, and the built abstract
+       must equal the committed one
+     - sign-off ``rebuilt`` on ``views/dre.lef``; geometry against release
+       1.2's abstract in run 16

@@ -8,6 +8,38 @@ and test it. The ports and registers are specified in the interface
 specification, and the outline is derived in the implementation plan. The
 views named here are built by ``make handoff`` from the signed-off layout.
 
+Release 2.0
+-----------
+
+Release 2.0 is revision B, the block's next full-layer build. Its function is
+release 1.2's: the three status counts of each band stop at 65,535, and the RTL
+now carries that change itself. Ports, pins and their order, outline, macro
+places, clocks, modes, resets, register addresses, scan chains by clock and
+supply straps are those of release 1.2. Every cell was placed and routed anew,
+and the layout holds spare cells for later metal-only fixes.
+
+For the chip:
+
+- the LEF abstract keeps release 1.2's size, pins, obstructions and supply
+  straps line for line. Only its antenna figures, which follow the block's own
+  wiring to each pin, are new, so the chip's antenna check must read this
+  ``views/dre.lef``;
+- the Liberty models are rebuilt from the new layout and committed under
+  ``views/``. Their arcs moved from release 1.2's by up to 0.89 ns in
+  clock-to-output (``pt_out``, mode ``func``, slow corner), 0.6 ns in input
+  setup and hold, and 2.0 ns in the recovery of ``rst_mem_n``, because every
+  port's path was placed and routed anew. Each still meets its budget, but the
+  chip must time release 2.0 with these models;
+- the GDS, DEF, netlists, SPEF and hand-off SDC are new, under
+  ``build/dre/handoff``;
+- the block holds 101 spare-cell groups of 199.6 um2 (20,158 um2, about 1% of
+  its standard-cell area), each with two-input gates, an AOI and an OAI, a mux,
+  inverters, a buffer, a scan flip-flop, two antenna diodes and its own tie
+  cells. Their outputs are open, so they draw only leakage (0.24 uW in all at
+  the typical corner) and the clock power of the spare flip-flops. These
+  lengthen the chains by 91 on clk_smp, 5 on clk_mem and 5 on clk_ring, so the
+  shift patterns must be regenerated from the new chain order.
+
 Release 1.2
 -----------
 
@@ -496,14 +528,14 @@ The trial does not show the following, which the chip must still check:
 Hand-off set
 ------------
 
-``make handoff`` builds the set of release 1.2 under ``build/eco1/handoff``,
-and release 1.1's under ``build/dre/handoff``, in the same layout.
+``make handoff`` builds the set of release 2.0 under ``build/dre/handoff``.
+Release 1.2's set is built from its own commit (see the README).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - File under ``build/eco1/handoff``
+     - File under ``build/dre/handoff``
    * - GDS, routed database and DEF
      - ``layout/dre.gds``, ``layout/dre.odb``, ``layout/dre.def``
    * - LEF abstract
@@ -511,7 +543,7 @@ and release 1.1's under ``build/dre/handoff``, in the same layout.
    * - Liberty models
      - ``lib/dre_func_CORNER.lib`` and ``lib/dre_shift_CORNER.lib`` for the
        corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
-       (committed under ``views/eco1/``, and release 1.1's under ``views/``)
+       (committed under ``views/``)
    * - netlist
      - ``netlist/dre.v``, and ``netlist/dre.pg.v`` with supply connections
    * - SPEF

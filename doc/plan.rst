@@ -265,6 +265,121 @@ clock, so no lockup latches are needed, and no chain ends on a synchroniser's
 first stage. Flops are swapped after the floorplan and stitched by location after
 global placement. ``reset_sync`` is bypassed by ``scan_mode``.
 
+Spare cells
+-----------
+
+Revision B carries spare-cell groups, so that a fix after a base-layer tape-out
+can be made in the metal layers alone. A group holds the cells that a small fix
+needs, and stands FIXED on the standard-cell rows.
+
+The mix comes from the cells of ECO 1's new logic. Of its 328 cells, 66 were
+``xnor2``, 62 ``a21oi``, 58 ``nand2``, 48 ``nor2``, 36 ``nor4`` and 10
+``o21ai``. The five two- and three-input types carry 74% of them, and a four-input
+gate is two of them. A typical repair adds an inverter, a select and a buffer
+for a long wire. The scan flip-flop lets a fix add a register that stays on the
+chains, and the diodes let a long new wire reach a spare's input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Width (um)
+     - Inputs tied to
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - 1.92, 1.92, 3.84
+     - low
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 2.40 each
+     - low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 4.80
+     - low
+   * - ``sg13g2_inv_1``
+     - 2
+     - 1.44 each
+     - low
+   * - ``sg13g2_buf_4``
+     - 1
+     - 3.84
+     - low
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - 18.24
+     - D low, RESET_B high
+   * - ``sg13g2_antennanp``
+     - 2
+     - 1.44 each
+     - low
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3, 1
+     - 1.92 each
+     - (drivers)
+
+A group is one row segment 52.80 um wide, of 199.6 um2. Every input is tied
+through the group's own tie cells, at most 7 loads on each so that the kit's
+fanout limit of 8 holds, and no tie cell or net is shared with functional logic.
+Outputs are left open. The spare flip-flop's SCE is on ``scan_en``, and its SCD
+and Q join the chains, which is the only way a spare meets functional nets.
+
+Count and pitch
+~~~~~~~~~~~~~~~
+
+- The budget is 1% of the standard-cell area at insertion, after the scan swap
+  and before placement: 1% of 2.001 mm2 is 20,008 um2, which is 100 groups.
+- The groups may stand only on row spans clear of the macros, every keep-out
+  (the hard ones round the macros and the soft channels) and the pass-through
+  corridor, which runs the core's height west of the last ``pt_in`` and
+  ``pt_out`` pin. That leaves 2.958 mm2.
+- Each point of a square grid over the core takes the nearest place on a free
+  span where the whole group fits, unless a group already stands within half a
+  pitch of it. Points over a macro so move into the zones and strips beside
+  it, and the edges of the core keep their groups.
+- The pitch starts at the square root of 2.958 mm2 over 100 groups and is then
+  the largest at which 100 groups still find a place. That is 222.4 um, where
+  101 groups fit, of 20,158 um2 (0.97% of the routed standard-cell area, run
+  15). The pitch is wider than the square root because points over the SRAMs
+  move to the strips and zones instead of dropping out.
+
+Wire and antenna
+~~~~~~~~~~~~~~~~
+
+A metal-only fix that maps a gate onto a spare adds about twice the distance
+from the logic to the group in new wire. No standard-cell site lies further than
+343.6 um (Manhattan) from a group, at the bottom of a macro channel, so the
+longest such wire is about 690 um. At 0.173 fF/um that is 119 fF, which adds
+about 0.65 ns to an X1 gate at the slow corner (from the kit's ``nand2_1``
+tables) and about 0.1 ns to the group's ``buf_4``. The count registers of ECO 1
+have 3.6 to 4.3 ns of setup slack on clk_smp (run 15), so a fix of that kind
+can take any group. A fix on a path with less than about 1 ns of slack must
+take the nearest group and drive its long wire through the buffer.
+
+The kit allows a cumulative metal-to-gate area ratio of 200 below a diode. The
+smallest spare input (``sg13g2_mux2_1`` A0 and A1, the flip-flop's D) has
+0.2262 um2 of gate, so about 45 um2 of metal, or 226 um of minimum-width Metal2,
+may reach it before the fix needs a diode. A route of the longest reach above
+can pass that with detours, so each group carries two ``sg13g2_antennanp``,
+which the fix connects beside the spare input that it drives.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+Spare flip-flops are shared between the clocks by register count: 94 on clk_smp
+(11,797 registers), 5 on clk_mem (696) and 5 on clk_ring (589). After global
+placement each register counts towards the spare flip-flop nearest to it, and
+clk_ring and then clk_mem take the spares that most of their registers are
+nearest to, so that each stands beside its own domain's logic. Its clock pin
+goes on the domain's port net ahead of any clock gate, so the tree builder makes
+it a balanced sink of the free clock, and it joins its domain's chains.
+
+The combinational spares, tie cells and tie nets are kept from repair and buffer
+removal when they are inserted. The spare flip-flops are kept from repair only
+once the tree has reached their clock pins, because the tree builder cannot
+connect a protected cell.
+
 RTL freeze
 ----------
 
@@ -297,4 +412,13 @@ which synthesis may reach 1.5 times.
 The flow keeps this outline whatever a later netlist would ask for, and reports
 the size that the netlist would derive beside it. A later RTL change needs a
 reason from a report, a review or a failing test.
+
+Revision B changes the frozen RTL once. The three status counts of each band
+stop at 65,535 instead of wrapping, which is ECO 1 of release 1.2, and the
+reason is that ECO's failing bench case: driven past 65,535, release 1.1's
+counts read 996, 1043 and 64. The RTL, the reference model, the interface
+specification and the bench carry the change, and the case stays in the
+bench. Revision B's RTL was proved equal to release 1.1's RTL with ECO 1's
+patch applied (``runs/rtl-proof.rst``). Nothing else in the RTL changed, and the
+outline, pins and macro places stay those of release 1.2.
 
