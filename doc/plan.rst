@@ -380,6 +380,30 @@ removal when they are inserted. The spare flip-flops are kept from repair only
 once the tree has reached their clock pins, because the tree builder cannot
 connect a protected cell.
 
+ECO scripts
+-----------
+
+A later fix of the RTL is made as an ECO on the released database, with the
+scripts in ``eco/``, which release 1.2 used for ECO 1:
+
+- ``eco/cone.py`` reads the patched netlist and writes the fan-in cones of the
+  changed registers, given as name patterns, back to registers, ports and
+  macros, as a Tcl table;
+- ``eco/apply.tcl`` reads the routed database (``LAYOUT_IN``), finds the
+  changed registers by the same patterns (``ECO_REGISTERS``) and the old logic
+  by tracing back from their D pins, adds the new cells beside the registers
+  they feed, removes each old cell once it feeds nothing, refills, and routes
+  the touched nets by incremental global and detailed routing;
+- ``eco/frozen_table.py`` writes the removed cells as the exceptions of the
+  fix's ``[frozen]`` table.
+
+These add new cells, so they serve an all-layer fix. A metal-only fix must
+map the changed cone onto the spare types, take the nearest free spare that
+keeps slack, leave the dead gates in place and route only the changed nets.
+That mode is written by the release that first needs it, and it starts from a
+rebuild that ``make check-fingerprint`` has matched with the released
+fingerprint.
+
 RTL freeze
 ----------
 

@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# COUNT REGISTERS
+# CHANGED REGISTERS
 set registers [dict create]
 dict for {name inst} $register_cells {
   foreach pattern $::env(ECO_REGISTERS) {
