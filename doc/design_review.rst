@@ -228,4 +228,4 @@ requirements and the plan, working cases at limits, errors and mode changes.
      - the pins are placed from the committed abstract, and the built abstract
        must equal the committed one
      - sign-off ``rebuilt`` on ``views/dre.lef``; geometry against release
-       1.2's abstract in run 16
+       1.2's abstract in run 15
