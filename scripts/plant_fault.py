@@ -27,13 +27,14 @@ def replace_pin(text, match, pin, net):
 
 
 # GATE
-# A gate is replaced by its opposite: a two-input NAND by a NOR, which differs whenever its inputs do, and a
-# buffer by an inverter or back. The gate is named, or found as the driver of a register's D pin or of an
-# output port, or else is the first NAND that drives a D pin.
+# A gate is replaced by its opposite: a two-input NAND by a NOR, which differs whenever its inputs do, a buffer
+# or a hold delay cell by an inverter, and an inverter by a buffer. The gate is named, or found as the driver of
+# a register's D pin or of an output port, or else is the first NAND that drives a D pin.
 OPPOSITE = [
     (re.compile(r"sg13g2_nand2_(\d+)$"), "sg13g2_nor2_%s", {}),
     (re.compile(r"sg13g2_buf_(\d+)$"), "sg13g2_inv_%s", {"X": "Y"}),
     (re.compile(r"sg13g2_inv_(\d+)$"), "sg13g2_buf_%s", {"Y": "X"}),
+    (re.compile(r"sg13g2_dlygate4sd\d_(\d+)$"), "sg13g2_inv_%s", {"X": "Y"}),
 ]
 
 
