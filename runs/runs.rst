@@ -128,3 +128,19 @@ the clock that binds. Area is the standard-cell area without the SRAMs.
      - 0
      - 0 (router and KLayout)
      - 2.071
+   * - `15 <15-revision-b.rst>`_ revision B, ECO 1 in the sources, spare cells, pins from the abstract
+     - GDS, hand-off, own checks
+     - +0.927 (flow)
+     - 0.0
+     - +0.055 (func and shift, fast, flow)
+     - 0
+     - 0 (router)
+     - 2.077
+   * - `16 <16-release-signoff.rst>`_ release 2.0, revision B from a clean checkout
+     - GDS, hand-off, own checks, full sign-off and release runs, PASS
+     - +0.691 (sign-off)
+     - 0.0
+     - +0.065 (func and shift, fast, sign-off)
+     - 0
+     - 0 (router and KLayout)
+     - 2.077
