@@ -604,6 +604,7 @@ check-spares-fault: $(BUILD)/6_final.def $(SPARE_REPORTS)
 # Digests of the routed database, the DEF and each GDS layer, with the tools and thread count that made them. A
 # metal-only fix must start from a rebuild that matches the fingerprint committed at the release.
 FINGERPRINT ?= signoff/dre.fingerprint
+TOOL_FINGERPRINT ?= tools/dre.fingerprint
 FINGERPRINT_TOOLS := $(BUILD)/tools.txt
 FINGERPRINT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 FINGERPRINT_FAULT_LAYER ?= 10/0
@@ -624,11 +625,12 @@ $(FINGERPRINT_TOOLS): FORCE
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/fingerprint.txt: $(FINGERPRINT_TOOLS) $(BUILD)/6_final.gds $(BUILD)/6_final.def scripts/fingerprint.py
-	$(call fingerprint_of,write,$(FINAL_GDS)) -o $@
+	$(call fingerprint_of,write,$(FINAL_GDS)) -o $@ --tools-output $(BUILD)/fingerprint_tools.txt
 
 check-fingerprint: $(FINGERPRINT_TOOLS) $(BUILD)/6_final.gds $(BUILD)/6_final.def
 	mkdir -p $(REPORTS)
-	$(call fingerprint_of,compare,$(FINAL_GDS)) --fingerprint $(FINGERPRINT) | tee $(REPORTS)/fingerprint.txt
+	$(call fingerprint_of,compare,$(FINAL_GDS)) --fingerprint $(FINGERPRINT) --fingerprint $(TOOL_FINGERPRINT) \
+	  | tee $(REPORTS)/fingerprint.txt
 
 # The build's own fingerprint is the reference here, so the check can run before a release commits one. The
 # layout written again with new dates and another library name must pass. A shape of FINGERPRINT_FAULT_LAYER
@@ -638,11 +640,13 @@ check-fingerprint-fault: $(BUILD)/fingerprint.txt
 	python3 scripts/plant_fault.py gds-dates $(FINAL_GDS) $(FINGERPRINT_FAULT_DIR)/dates.gds
 	if cmp -s $(FINAL_GDS) $(FINGERPRINT_FAULT_DIR)/dates.gds; then echo "the GDS was not rewritten"; exit 1; fi
 	$(call fingerprint_of,compare,$(FINGERPRINT_FAULT_DIR)/dates.gds) --fingerprint $(BUILD)/fingerprint.txt \
+	  --fingerprint $(BUILD)/fingerprint_tools.txt \
 	  > $(FINGERPRINT_FAULT_DIR)/dates.txt || { grep -v "^PASS" $(FINGERPRINT_FAULT_DIR)/dates.txt; exit 1; }
 	tail -1 $(FINGERPRINT_FAULT_DIR)/dates.txt
 	python3 scripts/plant_fault.py gds $(FINAL_GDS) $(FINGERPRINT_FAULT_DIR)/moved.gds --layer $(FINGERPRINT_FAULT_LAYER) \
 	  --distance $(FINGERPRINT_FAULT_DISTANCE)
 	if $(call fingerprint_of,compare,$(FINGERPRINT_FAULT_DIR)/moved.gds) --fingerprint $(BUILD)/fingerprint.txt \
+	  --fingerprint $(BUILD)/fingerprint_tools.txt \
 	    > $(FINGERPRINT_FAULT_DIR)/moved.txt; then echo "planted fault passed"; exit 1; fi
 	grep -v "^PASS" $(FINGERPRINT_FAULT_DIR)/moved.txt
 	[[ $$(grep -c "^FAIL" $(FINGERPRINT_FAULT_DIR)/moved.txt) == 1 ]]

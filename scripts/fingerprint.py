@@ -220,25 +220,40 @@ def compute(args, failures):
     return items
 
 
-def read_fingerprint(path):
-    try:
-        with open(path) as file:
-            lines = file.read().splitlines()
-    except OSError as error:
-        raise Unreadable("cannot read %s: %s" % (path, error.strerror))
+# The layout's items and the tools' items are kept in two files, and read together.
+def read_fingerprint(paths):
     items = {}
-    for number, line in enumerate(lines, 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        match = ITEM.match(line.strip())
-        if not match or source_of(match.group(1)) not in SOURCES:
-            raise Unreadable("%s:%d: not an item: %s" % (path, number, line))
-        if match.group(1) in items:
-            raise Unreadable("%s:%d: %s is given twice" % (path, number, match.group(1)))
-        items[match.group(1)] = match.group(2)
-    if not items:
-        raise Unreadable("%s holds no item" % path)
+    for path in paths:
+        try:
+            with open(path) as file:
+                lines = file.read().splitlines()
+        except OSError as error:
+            raise Unreadable("cannot read %s: %s" % (path, error.strerror))
+        count = 0
+        for number, line in enumerate(lines, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            match = ITEM.match(line.strip())
+            if not match or source_of(match.group(1)) not in SOURCES:
+                raise Unreadable("%s:%d: not an item: %s" % (path, number, line))
+            if match.group(1) in items:
+                raise Unreadable("%s:%d: %s is given twice" % (path, number, match.group(1)))
+            items[match.group(1)] = match.group(2)
+            count += 1
+        if not count:
+            raise Unreadable("%s holds no item" % path)
     return items
+
+
+def write_items(path, header, items):
+    directory = os.path.dirname(os.path.abspath(path))
+    with tempfile.NamedTemporaryFile("w", dir=directory, delete=False) as file:
+        for line in header:
+            file.write("# %s\n" % line)
+        for name, value in items.items():
+            file.write("%s = %s\n" % (name, value))
+    os.replace(file.name, path)
+    print("%d items written to %s" % (len(items), path))
 
 
 def write(args):
@@ -249,14 +264,12 @@ def write(args):
             if source in failures:
                 print("%s: %s" % (source, failures[source]), file=sys.stderr)
         return 1
-    directory = os.path.dirname(os.path.abspath(args.output))
-    with tempfile.NamedTemporaryFile("w", dir=directory, delete=False) as file:
-        file.write("# Written by scripts/fingerprint.py (make fingerprint) from the routed layout; make check-fingerprint\n")
-        file.write("# compares a rebuild with it.\n")
-        for name, value in items.items():
-            file.write("%s = %s\n" % (name, value))
-    os.replace(file.name, args.output)
-    print("%d items written to %s" % (len(items), args.output))
+    layout = {name: value for name, value in items.items() if source_of(name) != "tool"}
+    tools = {name: value for name, value in items.items() if source_of(name) == "tool"}
+    write_items(args.output, ["Written by scripts/fingerprint.py (make fingerprint) from the routed layout, with the tool",
+                              "versions beside it; make check-fingerprint compares a rebuild with both."], layout)
+    write_items(args.tools_output, ["Versions and thread count of the layout fingerprint, written by scripts/fingerprint.py."],
+                tools)
     return 0
 
 
@@ -275,6 +288,8 @@ def compare(args):
         return 1
     try:
         expected = read_fingerprint(args.fingerprint)
+        if not any(source_of(item) == "tool" for item in expected):
+            raise Unreadable("no tool item in %s" % ", ".join(args.fingerprint))
     except Unreadable as error:
         print("FAIL fingerprint: %s" % error)
         return 1
@@ -315,13 +330,14 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--tools", required=True, help="lines of a step or 'threads' and its value")
     parser.add_argument("--layer-names", help="KLayout layer properties (.lyp) that name the GDS layers")
-    parser.add_argument("-o", "--output", help="write: the fingerprint")
-    parser.add_argument("--fingerprint", help="compare: the fingerprint")
+    parser.add_argument("-o", "--output", help="write: the layout's items")
+    parser.add_argument("--tools-output", help="write: the tools' items")
+    parser.add_argument("--fingerprint", action="append", help="compare: a file of items, given once for each")
     args = parser.parse_args()
 
     if args.action == "write":
-        if not args.output:
-            parser.error("write needs -o")
+        if not args.output or not args.tools_output:
+            parser.error("write needs -o and --tools-output")
         return write(args)
     if not args.fingerprint:
         parser.error("compare needs --fingerprint")
