@@ -25,7 +25,9 @@ own checks at the planted equivalence fault: the planter flips the gate that
 drives ``capture_bus.first_stage[5]``, and in revision B's layout that gate is
 a hold delay cell, which it had no opposite for. The planter now turns a hold
 delay cell into an inverter, the checker refuted the planted netlist at
-``pt_out[5]`` in 188 s, and the run was started again from a new clone.
+``pt_out[5]`` in 188 s, and the run was started again from a new clone. In
+that run the equivalence checker proved the routed netlist equal to the RTL in
+368 s.
 
 .. code-block:: text
 
@@ -36,7 +38,6 @@ delay cell into an inverter, the checker refuted the planted netlist at
    worst SRAM clock lead error +0.114 ns (slow), +0.054 (typical), -0.053 (fast); misses 0
    PASS abstract check, 0 failures, 22 s
    trial PASS
-   eqcheck: exit 0 after 368 s
    SCAN PASS: 16 chains
    XCHECK PASS: every output and state register known at every sample after release
    paired: exit 0 after 2 s                   (RTL proof, 33025 compare points)

@@ -28,9 +28,8 @@ the target passes only if both prove equivalence:
   find the relation between the registers itself.
 
 Neither job holds an input constant, so the scan controls are free. The
-checker's own settings are described in ``tools/README.rst`` (Tools, section
-RTL proof), and the lines it printed are kept in
-``tools/eqcheck/rtl_proof_excerpts.txt``.
+checker's own settings, and the lines that it printed, are kept with the tool
+settings in ``tools/`` (``tools/README.rst``, section RTL proof).
 
 Results
 -------
