@@ -201,11 +201,24 @@ Trajectory
 
 A word is accepted when ``traj_valid`` and ``traj_ready`` are high at a clk_smp
 edge, and is staged for its band and field. A later word for the same band and
-field replaces the staged value. ``traj_epoch`` high at an edge is an epoch:
-every band loads the fields staged since the last epoch, and the stage is
-emptied. A field that was not staged keeps integrating. A word accepted at the
-same edge as an epoch belongs to the next epoch. ``traj_epoch`` high on two
-edges in a row is two epochs.
+field replaces the staged value. At an epoch every band loads the fields staged
+since the last epoch, and the stage is emptied. A field that was not staged
+keeps integrating. A word accepted at the same edge as an epoch belongs to the
+next epoch.
+
+From release 2.1, an epoch is a clk_smp edge at which ``traj_epoch`` is high and
+was low at the edge before. A strobe held high for several edges is one epoch,
+at its first edge, so a source may stretch it. Two epochs need the strobe low
+for at least one edge between them. Words accepted at the later edges of a held
+strobe, and constants that arrive while it is held, belong to the next epoch.
+Up to release 2.0, every edge at which ``traj_epoch`` is high is an epoch, and
+the strobe high on two edges in a row is two epochs.
+
+The decoder takes epochs from its own release after ``rst_smp_n``, the third
+clk_smp edge after ``rst_smp_n`` rises. From release 2.1, a strobe that rises
+before that edge is lost even if it is still high there, and the source must
+drop it for one edge before the next epoch. A strobe that rises at the third
+edge is an epoch.
 
 Integrator
 ----------
@@ -426,8 +439,9 @@ value 8 to about 2,048.
 Latency
 -------
 
-If ``traj_epoch`` is high at clk_smp edge E, output sample 0 of that epoch is
-registered at edge E + 22 and sample k at edge E + 22 + k. The output register
+If clk_smp edge E is an epoch, output sample 0 of that epoch is registered at
+edge E + 22 and sample k at edge E + 22 + k. From release 2.1, E is the edge at
+which the strobe rises, however long it is then held. The output register
 of a band is updated at every edge, valid or not. Fields loaded at an epoch,
 and the constants applied at it, therefore take effect exactly 22 cycles after
 the strobe, which the test set calibrates out.
@@ -463,7 +477,10 @@ Reset of one domain alone
    * - ``rst_smp_n``
      - traj stage and integrators cleared, ``traj_ready`` and ``dac_valid`` low,
        session ends on both sides, statistics counts cleared. Ring constants and
-       their copies keep their values.
+       their copies keep their values. From release 2.1, the decoder still
+       samples ``traj_epoch`` at every edge, so a strobe that is high during the
+       reset, or rises before the third edge after ``rst_smp_n`` rises, gives
+       no epoch until it has been low for one edge.
    * - ``rst_mem_n``
      - writers and pass-through registers cleared, ``pb_ready`` low,
        ``pt_out`` zero, session ends on both sides. Ring constants and their
@@ -529,8 +546,8 @@ nodes pass unchanged.
    * - 0x00
      - IDENT
      - R
-     - 0xDE00 + B
-     - identification, 0xDE03 as built
+     - 0xDE00 + 16L + B
+     - identification, 0xDE13 as built from release 2.1
    * - 0x01
      - REF_LO
      - RW
@@ -581,6 +598,11 @@ B is the band, 0 to ``NUM_BANDS`` - 1. A read of any other address returns 0,
 and a write to it or to a read-only register is ignored. A read of a LO half
 returns the value written to it, committed or not.
 
+IDENT holds B in bits ``[3:0]`` and the revision level L in bits ``[7:4]``. L
+rises with every change that software can see and never goes down, on a later
+base-layer revision too, so software can tell the epoch rule from IDENT alone.
+L is 0 up to release 2.0, which reads 0xDE03, and 1 from release 2.1.
+
 The counts are 16-bit and are cleared by ``rst_smp_n``. From release 1.2 (ECO
 1) a count that has reached 65,535 stays there, whatever events follow, until
 ``rst_smp_n`` clears it. Up to release 1.1 the counts wrap around to 0, so an
@@ -612,6 +634,17 @@ Order where requests meet
        32 words behind the published tail
    * - trajectory word and epoch at one edge
      - the word is staged for the next epoch
+   * - trajectory word at a later edge of a held strobe (from release 2.1)
+     - the word is staged for the next epoch
+   * - strobe high at consecutive edges
+     - from release 2.1 one epoch, at the first edge; up to release 2.0 one
+       epoch at each edge
+   * - strobe that rises before the decoder's release and is held past it
+       (from release 2.1)
+     - no epoch; the next epoch needs the strobe low for one edge first
+   * - constant that arrives in clk_smp while the strobe is held (from
+       release 2.1)
+     - applies at the next epoch, never at a later edge of the held strobe
    * - two words for one band and field before an epoch
      - the later one is loaded
    * - ring write of a constant and an epoch close together
