@@ -263,15 +263,23 @@ OWN_CHECKS := check-model check-model-fault check-floorplan check-floorplan-faul
               check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault check-views check-views-fault \
               check-trial check-trial-fault check-spares check-spares-fault check-fingerprint check-fingerprint-fault \
               netlist-checks rtl-proof rtl-proof-fault
+# Revision B is signed off first, and ECO 2 is then built on it, checked and signed off with its own
+# configuration. Both sign-off runs are made whatever the first one gives, one after the other, since each takes
+# up to 40 GB.
 SIGNOFF_ARGS ?=
+SIGNOFF_ECO2_ARGS ?= $(SIGNOFF_ARGS)
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def handoff $(OWN_CHECKS)
-	signoff run signoff/dre.toml $(SIGNOFF_ARGS)
+	status=0; \
+	  signoff run signoff/dre.toml $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory eco2 eco2-checks || status=1; \
+	  signoff run signoff/dre_eco2.toml $(SIGNOFF_ECO2_ARGS) || status=1; \
+	  exit $$status
 
 ci: signoff-quick check-model check-model-fault place timing picture check-floorplan check-floorplan-fault early gds route-reports final-picture \
     check-flow check-flow-fault check-skew check-skew-fault check-hold-buffers check-hold-buffers-fault \
     handoff-dre check-skew-corners check-skew-corners-fault check-handoff-sdc check-handoff-sdc-fault \
     check-abstract check-abstract-fault check-views check-views-fault check-trial check-trial-fault \
-    check-spares check-spares-fault check-fingerprint check-fingerprint-fault netlist-checks
+    check-spares check-spares-fault check-fingerprint check-fingerprint-fault netlist-checks eco2-ci
 
 # The README's picture is the routed layout's, reduced.
 doc/layout.png: $(BUILD)/6_final.png
@@ -651,3 +659,6 @@ check-fingerprint-fault: $(BUILD)/fingerprint.txt
 	grep -v "^PASS" $(FINGERPRINT_FAULT_DIR)/moved.txt
 	[[ $$(grep -c "^FAIL" $(FINGERPRINT_FAULT_DIR)/moved.txt) == 1 ]]
 	grep -q "^FAIL gds layer $(FINGERPRINT_FAULT_LAYER)[ :]" $(FINGERPRINT_FAULT_DIR)/moved.txt
+
+# ECO 2
+include eco/eco2.mk
