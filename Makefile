@@ -586,22 +586,25 @@ check-trial-fault: $(TRIAL_FAULT_LEF) $(TRIAL_MODELS) $(TRIAL_VIEW_REPORTS) $(TR
 	grep -E "^FAIL (layout errors: DRT-0073|straps|obstructions)" $(TRIAL_DIR)/fault/trial.txt
 
 # SPARE CELLS
-# The spare groups of the routed layout against the flow's lists of cells, clocks and chains.
+# The spare groups of the routed layout against the flow's lists of cells, clocks and chains. After a metal-only
+# fix, SPARES_USED names the file that lists the spares the fix has used.
 SPARE_REPORTS := $(REPORTS)/spare_cells.txt $(REPORTS)/spare_clocks.txt $(REPORTS)/scan_chains.txt
+SPARES_USED ?=
 .PHONY: check-spares check-spares-fault
-check-spares: $(BUILD)/6_final.def $(SPARE_REPORTS)
+check-spares: $(BUILD)/6_final.def $(SPARE_REPORTS) $(SPARES_USED)
 	python3 scripts/spare_report.py --def $< --reports $(REPORTS) --config flow/config.mk \
-	  --output $(REPORTS)/spare_report.txt
+	  $(if $(SPARES_USED),--used $(SPARES_USED)) --output $(REPORTS)/spare_report.txt
 
 # Each planted fault must fail the check named after it, or the report itself is broken.
-SPARE_FAULTS := missing_group:groups moved:placement used:outputs
+SPARE_FAULTS := missing_group:groups moved:placement used:outputs unused_input:inputs
 check-spares-fault: $(BUILD)/6_final.def $(SPARE_REPORTS)
 	mkdir -p $(BUILD)/fault
 	for entry in $(SPARE_FAULTS); do \
 	  fault=$${entry%%:*}; check=$${entry##*:}; planted=$(BUILD)/fault/spare_$$fault; \
-	  python3 scripts/spare_report.py --def $< --plant $$fault --planted $$planted.def; \
+	  python3 scripts/spare_report.py --def $< --plant $$fault --planted $$planted.def \
+	    $(if $(SPARES_USED),--used $(SPARES_USED)); \
 	  if python3 scripts/spare_report.py --def $$planted.def --reports $(REPORTS) --config flow/config.mk \
-	      --step 4 > $$planted.log; then \
+	      $(if $(SPARES_USED),--used $(SPARES_USED)) --step 4 > $$planted.log; then \
 	    echo "planted fault $$fault passed the report"; exit 1; \
 	  fi; \
 	  grep "^FAIL $$check:" $$planted.log || { echo "planted fault $$fault was not named by $$check"; exit 1; }; \

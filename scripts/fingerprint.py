@@ -149,9 +149,7 @@ def sorted_digest(lines):
     return digest.hexdigest()
 
 
-# The library name, the structure dates and the order of records are left out. Each cell's shapes are hashed
-# layer by layer and its instances apart, and the cells' digests are then combined by name, so nothing is flattened.
-def gds_items(path):
+def read_gds(path):
     if not os.path.isfile(path):
         raise Unreadable("cannot read %s: no such file" % path)
     layout = db.Layout()
@@ -159,9 +157,19 @@ def gds_items(path):
         layout.read(path)
     except Exception as error:
         raise Unreadable("cannot read %s: %s" % (path, (str(error).splitlines() or ["unknown error"])[0]))
-    tops = [cell.name for cell in layout.top_cells()]
-    if not tops:
+    if not layout.top_cells():
         raise Unreadable("%s holds no cell" % path)
+    return layout
+
+
+def gds_items(path):
+    return layout_items(read_gds(path))
+
+
+# The library name, the structure dates and the order of records are left out. Each cell's shapes are hashed
+# layer by layer and its instances apart, and the cells' digests are then combined by name, so nothing is flattened.
+def layout_items(layout):
+    tops = [cell.name for cell in layout.top_cells()]
 
     names = {cell.cell_index(): cell.name for cell in layout.each_cell()}
     cells = sorted(layout.each_cell(), key=lambda cell: cell.name)

@@ -46,6 +46,7 @@ def main():
     parser.add_argument("old")
     parser.add_argument("new")
     parser.add_argument("--threshold-ns", type=float, default=0.001)
+    parser.add_argument("--top", type=int, default=0, help="print only the largest moves")
     args = parser.parse_args()
 
     old = read_arcs(args.old)
@@ -64,7 +65,8 @@ def main():
         if abs(change) >= args.threshold_ns:
             moved.append((key, change))
     print("%d tables, %d moved by %.3f ns or more" % (len(old), len(moved), args.threshold_ns))
-    for (pin, related, kind, table), change in sorted(moved, key=lambda entry: -abs(entry[1])):
+    moved.sort(key=lambda entry: -abs(entry[1]))
+    for (pin, related, kind, table), change in moved[:args.top or len(moved)]:
         print("  %-16s %-10s %-22s %-16s %+.3f ns" % (pin, related, kind, table, change))
     return 0
 

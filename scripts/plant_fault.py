@@ -237,7 +237,9 @@ def open_wire(text, def_path, tech_lef):
 
 
 # GDS
-# One shape of the layer in the top cell moves, so that the count of shapes stays and only their places differ.
+# One shape of the layer moves, so that the count of shapes stays and only their places differ. The shape is
+# taken from the top cell, or else from the first cell by name that has the layer, because base layers such as
+# Activ are drawn only inside the library cells.
 def move_shape(source, output, layer_text, distance):
     match = re.match(r"^(\d+)/(\d+)$", layer_text or "")
     if not match:
@@ -246,12 +248,17 @@ def move_shape(source, output, layer_text, distance):
     layout.read(source)
     top = layout.top_cell()
     layer = layout.find_layer(int(match.group(1)), int(match.group(2)))
-    if layer is None or top.shapes(layer).is_empty():
-        sys.exit("gds: no shape on %s in %s" % (layer_text, top.name))
-    shape = next(iter(top.shapes(layer).each()))
+    if layer is None:
+        sys.exit("gds: no layer %s in %s" % (layer_text, source))
+    cells = [top] + sorted((cell for cell in layout.each_cell() if cell.cell_index() != top.cell_index()),
+                           key=lambda cell: cell.name)
+    cell = next((cell for cell in cells if not cell.shapes(layer).is_empty()), None)
+    if cell is None:
+        sys.exit("gds: no shape on %s in %s" % (layer_text, source))
+    shape = next(iter(cell.shapes(layer).each()))
     before = str(shape.bbox())
     shape.transform(db.Trans(int(round(distance / layout.dbu)), 0))
-    print("moved the shape at %s on %s in %s by %g um to %s" % (before, layer_text, top.name, distance, shape.bbox()))
+    print("moved the shape at %s on %s in %s by %g um to %s" % (before, layer_text, cell.name, distance, shape.bbox()))
     layout.write(output)
 
 

@@ -214,6 +214,25 @@ def read_scan_chains(path):
     return chains
 
 
+def read_used(path, listed):
+    """Spares named in a fix's list, and what is wrong with the list."""
+    names, problems = [], []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        name = line.strip()
+        if not name or name.startswith("#"):
+            continue
+        found = SPARE_NAME.fullmatch(name)
+        if name not in listed:
+            problems.append(f"line {number}: {name} is not a spare cell")
+        elif found[2] in TIES:
+            problems.append(f"line {number}: {name} is a tie cell, which holds its group's unused inputs")
+        elif name in names:
+            problems.append(f"line {number}: {name} is listed twice")
+        else:
+            names.append(name)
+    return names, problems
+
+
 def read_config(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
@@ -491,34 +510,68 @@ def run_checks(args, masters, sites, results, tables):
         judge("status", not loose, "all FIXED" if not loose else "not FIXED: " + ", ".join(loose[:8]))
     attempt("status", check_status)
 
+    # Spares used by a fix
+    # A used spare keeps its place, master and status, and a used flip-flop its clock, reset tie and chain, so
+    # only the input and output checks leave it out.
+    used = []
+
+    def changed_pins(name):
+        found = SPARE_NAME.fullmatch(name)
+        master = masters[components[name]["master"]]
+        changed = [pin for pin in signal_pins(master, "INPUT") if pin in TIE_OF[found[2]] and
+                   netlist.net_of.get((name, pin)) != f"spare_{found[1]}_{TIE_OF[found[2]][pin]}"]
+        if found[2] != "flop":
+            changed += [pin for pin in signal_pins(master, "OUTPUT") if netlist.net_of.get((name, pin)) is not None]
+        return changed
+
+    def check_used():
+        names, problems = read_used(args.used, listed)
+        used.extend(names)
+        for name in names:
+            part = components.get(name)
+            if part is None:
+                continue
+            for pin in signal_pins(masters[part["master"]], "INPUT"):
+                if netlist.net_of.get((name, pin)) is None:
+                    problems.append(f"{name} {pin} is open")
+        untouched = [name for name in names if name in components and not changed_pins(name)]
+        detail = f"{len(names)} spares listed in {args.used}, every input connected"
+        if untouched:
+            detail += ", still as inserted: " + ", ".join(untouched[:6])
+        judge("used", not problems, detail if not problems else "; ".join(problems[:8]))
+
+    if args.used:
+        attempt("used", check_used)
+    used_set = set(used)
+
     # Connections
     def check_outputs():
-        used = []
+        wrong = []
         for name, part in sorted(spares.items()):
             found = SPARE_NAME.fullmatch(name)
-            if not found or found[2] in TIES or found[2] == "flop" or found[2] not in KINDS:
+            if not found or found[2] in TIES or found[2] == "flop" or found[2] not in KINDS or name in used_set:
                 continue
             for pin in signal_pins(masters[part["master"]], "OUTPUT"):
                 net = netlist.net_of.get((name, pin))
                 if net is not None:
-                    used.append(f"{name} {pin} drives {net}")
-        judge("outputs", not used, "every combinational spare output is open" if not used
-              else "used: " + "; ".join(used[:8]))
+                    wrong.append(f"{name} {pin} drives {net}")
+        judge("outputs", not wrong, f"every {'unused ' if used_set else ''}combinational spare output is open"
+              if not wrong else "used: " + "; ".join(wrong[:8]))
     attempt("outputs", check_outputs)
 
     def check_inputs():
         wrong = []
         for name, part in sorted(spares.items()):
             found = SPARE_NAME.fullmatch(name)
-            if not found or found[2] not in KINDS or found[2] == "flop":
+            if not found or found[2] not in KINDS or found[2] == "flop" or name in used_set:
                 continue
             for pin in signal_pins(masters[part["master"]], "INPUT"):
                 want = f"spare_{found[1]}_{TIE_OF[found[2]][pin]}" if pin in TIE_OF[found[2]] else None
                 net = netlist.net_of.get((name, pin))
                 if net != want:
                     wrong.append(f"{name} {pin} on {net or 'nothing'}, not {want}")
-        judge("inputs", not wrong, "every spare input on its own group's tie net" if not wrong
-              else "; ".join(wrong[:8]))
+        judge("inputs", not wrong, f"every {'unused ' if used_set else ''}spare input on its own group's tie net"
+              if not wrong else "; ".join(wrong[:8]))
     attempt("inputs", check_inputs)
 
     def check_tie_nets():
@@ -535,6 +588,8 @@ def run_checks(args, masters, sites, results, tables):
                 allowed = {(members[tie], pin)}
                 allowed |= {(members[kind], input_pin) for kind in KINDS for input_pin, tied in TIE_OF[kind].items()
                             if tied == suffix}
+                allowed |= {(member, input_pin) for member in members.values() if member in used_set
+                            for input_pin in signal_pins(masters[components[member]["master"]], "INPUT")}
                 foreign = [f"{instance} {other}" for instance, other in netlist.nets[net] if (instance, other) not in allowed]
                 if foreign:
                     problems.append(f"{net} shared with " + ", ".join(foreign[:4]))
@@ -553,6 +608,8 @@ def run_checks(args, masters, sites, results, tables):
         for name in flops:
             group = SPARE_NAME.fullmatch(name)[1]
             for pin, suffix in TIE_OF["flop"].items():
+                if name in used_set and pin == "D":
+                    continue
                 net = netlist.net_of.get((name, pin))
                 if net != f"spare_{group}_{suffix}":
                     wrong.append(f"{name} {pin} on {net or 'nothing'}, not spare_{group}_{suffix}")
@@ -564,15 +621,20 @@ def run_checks(args, masters, sites, results, tables):
                     wrong.append(f"{name} {pin} from {port}" if port else f"{name} {pin} reaches no port ({problem})")
                 elif inversions % 2:
                     wrong.append(f"{name} {pin} from {port}, inverted")
+            if name in used_set:
+                continue
             if netlist.net_of.get((name, "Q_N")) is not None:
                 wrong.append(f"{name} Q_N drives {netlist.net_of[(name, 'Q_N')]}")
             _, others = netlist.scan_sinks(netlist.net_of.get((name, "Q")))
             functional = [other for other in others if not re.match(r"scan_out_gate_\d+ A$", other)]
             if functional:
                 wrong.append(f"{name} Q reaches " + ", ".join(functional[:3]))
-        judge("flop_pins", not wrong and scan_enable is not None,
-              f"{len(flops)} spare flip-flops: D low, RESET_B high, SCE from scan_en, CLK from a clock port, "
-              "Q to scan only" if not wrong else "; ".join(wrong[:8]))
+        used_flops = len(used_set.intersection(flops))
+        detail = (f"{len(flops)} spare flip-flops: D low, RESET_B high, SCE from scan_en, CLK from a clock port, "
+                  "Q to scan only")
+        if used_flops:
+            detail += f" ({used_flops} used, with D and outputs free)"
+        judge("flop_pins", not wrong and scan_enable is not None, detail if not wrong else "; ".join(wrong[:8]))
     attempt("flop_pins", check_flop_pins)
 
     def check_clocks():
@@ -705,10 +767,39 @@ def run_checks(args, masters, sites, results, tables):
     attempt("domains", domain_table)
     tables.insert(0, ("groups", [f"{len(groups)} groups, {len(spares)} spare cells in the DEF, {len(flops)} flip-flops"]))
 
+    # USED SPARES
+    if args.used:
+        lines = [f"{'spare':<16} {'master':<16} {'group':>5}  place", "(pin net, open where no net is connected)"]
+        for name in used:
+            part = components.get(name)
+            if part is None:
+                lines.append(f"{name:<16} not in the DEF")
+                continue
+            place = f"({part['x'] / units:.3f}, {part['y'] / units:.3f}) {part['orient']}"
+            lines.append(f"{name:<16} {part['master']:<16} {SPARE_NAME.fullmatch(name)[1]:>5}  {place}")
+            pins = signal_pins(masters[part["master"]], "INPUT") + signal_pins(masters[part["master"]], "OUTPUT")
+            lines.append("    " + ", ".join(f"{pin} {netlist.net_of.get((name, pin)) or 'open'}" for pin in pins))
+        failed = [name for name, ok, _ in results if not ok]
+        lines.append(f"used {len(used)} of {len(listed):,} spare cells; " +
+                     ("every other spare is as inserted" if not failed else
+                      f"{len(failed)} checks failed ({', '.join(failed)})"))
+        tables.insert(1, ("used spares", lines))
+
 
 # PLANTED FAULTS
 
-def plant(def_file, kind, group, output):
+def register_d_net(text):
+    """First functional scan flip-flop and the net on its D pin, as a match that ends after that pin."""
+    register = re.search(r"^\s*- ((?!spare_)\S+) sg13g2_sdfrbp_\d \+", text, re.M)
+    nets = re.search(r"^NETS \d+ ;", text, re.M)
+    target = re.compile(r"^(\s*- (\S+) [^+;]*\( %s D \))" % re.escape(register[1]), re.M)
+    found = target.search(text, nets.end())
+    if not found:
+        sys.exit(f"no net on the D pin of {register[1]}")
+    return register[1], found
+
+
+def plant(def_file, kind, group, output, used_file=None):
     """Writes a copy of the DEF with one spare-cell fault in it."""
     text = Path(def_file).read_text()
     groups = sorted({int(number) for number in re.findall(r"^\s*- spare_(\d+)_tiehi ", text, re.M)})
@@ -755,14 +846,28 @@ def plant(def_file, kind, group, output):
 
     elif kind == "used":
         name = prefix + "inv_0"
-        register = re.search(r"^\s*- ((?!spare_)\S+) sg13g2_sdfrbp_\d \+", text, re.M)
-        nets = re.search(r"^NETS \d+ ;", text, re.M)
-        target = re.compile(r"^(\s*- (\S+) [^+;]*\( %s D \))" % re.escape(register[1]), re.M)
-        found = target.search(text, nets.end())
-        if not found:
-            sys.exit(f"no net on the D pin of {register[1]}")
+        register, found = register_d_net(text)
         text = text[:found.end()] + f" ( {name} Y )" + text[found.end():]
-        print(f"connected {name} Y to {found[2]}, the D net of {register[1]}")
+        print(f"connected {name} Y to {found[2]}, the D net of {register}")
+
+    # The first tied input of the first combinational spare of the group that the fix has not used.
+    elif kind == "unused_input":
+        used = set()
+        if used_file:
+            used = {line.strip() for line in Path(used_file).read_text().splitlines()
+                    if line.strip() and not line.strip().startswith("#")}
+        free = [(prefix + spare, next(iter(ties))) for spare, _, ties in GROUP
+                if ties and spare != "flop" and prefix + spare not in used]
+        if not free:
+            sys.exit(f"every combinational spare of group {group} is used")
+        name, pin = free[0]
+        pair = re.compile(r"\( %s %s \) ?" % (re.escape(name), pin))
+        if len(pair.findall(text)) != 1:
+            sys.exit(f"{name} {pin} is not on exactly one net")
+        text = pair.sub("", text, count=1)
+        register, found = register_d_net(text)
+        text = text[:found.end()] + f" ( {name} {pin} )" + text[found.end():]
+        print(f"moved {name} {pin} from its tie net to {found[2]}, the D net of {register}")
     else:
         sys.exit(f"unknown fault {kind}")
     Path(output).write_text(text)
@@ -777,7 +882,9 @@ def main():
     parser.add_argument("--area-pct", type=float, help="spare budget in percent of the standard-cell area")
     parser.add_argument("--step", type=float, help="sampling step along the rows in um (default one site)")
     parser.add_argument("--output", help="also write the report here")
-    parser.add_argument("--plant", choices=["missing_group", "moved", "used"],
+    parser.add_argument("--used", help="spares that a fix has used, one name a line; they may leave their tie nets "
+                                       "and drive functional nets")
+    parser.add_argument("--plant", choices=["missing_group", "moved", "used", "unused_input"],
                         help="write a copy of the DEF with this fault to --planted instead of reporting")
     parser.add_argument("--planted", help="DEF to write with the planted fault")
     parser.add_argument("--group", type=int, help="group that takes the planted fault (default the middle one)")
@@ -786,7 +893,7 @@ def main():
     if args.plant:
         if not args.planted:
             parser.error("--plant needs --planted")
-        plant(args.def_file, args.plant, args.group, args.planted)
+        plant(args.def_file, args.plant, args.group, args.planted, args.used)
         return 0
 
     start = time.monotonic()
