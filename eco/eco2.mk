@@ -18,7 +18,7 @@ ECO2_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HO
 ECO2_FINGERPRINT := signoff/dre_eco2.fingerprint
 ECO2_TOOL_FINGERPRINT := tools/dre_eco2.fingerprint
 
-.PHONY: eco2 eco2-sources eco2-start eco2-start-fault eco2-users eco2-masks eco2-masks-fault eco2-checks \
+.PHONY: eco2 eco2-sources eco2-start eco2-start-fault eco2-users eco2-users-fault eco2-masks eco2-masks-fault eco2-checks \
         eco2-handoff eco2-views eco2-fingerprint eco2-check-fingerprint eco2-signoff-quick eco2-ci
 eco2: $(ECO2)/6_final.gds $(ECO2)/design.json $(ECO2)/synth/dre.v
 eco2-sources: $(ECO2)/design.json
@@ -29,7 +29,8 @@ ifneq ($(BUILD),$(ECO2))
 
 # PATCHED SOURCES
 # The design description of the copy names its own RTL, bench, vectors and model. The patched generator writes
-# the copy's vectors, which are not committed.
+# the copy's vectors, which are not committed. The bench runs from the project's root, so the copy's bench is
+# pointed at the copy's vectors.
 $(ECO2)/src.sha: FORCE
 	@scripts/stamp.sh $@ $(ECO2_PATCH) $(ECO2_COPIED)
 
@@ -42,6 +43,8 @@ $(ECO2)/design.json: $(ECO2)/src.sha
 	  || { tail -20 $(abspath $(ECO2))/test_model.log; exit 1; }
 	mkdir -p $(ECO2_SRC)/tests/cases
 	cd $(ECO2_SRC) && GEN_CASES_DIR=tests/cases python3 tests/gen_cases.py > $(abspath $(ECO2))/gen_cases.log
+	sed -i 's|"tests/cases/|"$(ECO2_SRC)/tests/cases/|' $(ECO2_SRC)/tb/dre_tb.sv
+	! grep -n '"tests/cases/' $(ECO2_SRC)/tb/dre_tb.sv
 	python3 -c 'import json, sys; source = sys.argv[1] + "/"; design = json.load(open(source + "design.json")); \
 	  design["files"] = [source + name for name in design["files"]]; \
 	  design["bench"]["files"] = [source + name for name in design["bench"]["files"]]; \
@@ -124,19 +127,33 @@ eco2-users: $(ECO2)/reports/strobe_users.txt $(ECO2)/synth/dre.v eco/users.py
 	python3 eco/users.py --netlist $(ECO2)/synth/dre.v --register decoder.strobe_previous \
 	  --layout $(ECO2)/reports/strobe_users.txt
 
+# With one register left out of the layout's list, the check must name it.
+eco2-users-fault: $(ECO2)/reports/strobe_users.txt $(ECO2)/synth/dre.v eco/users.py
+	mkdir -p $(ECO2)/fault
+	grep -v "^decoder.copy_gate.gate$$" $< > $(ECO2)/fault/strobe_users.txt
+	if python3 eco/users.py --netlist $(ECO2)/synth/dre.v --register decoder.strobe_previous \
+	    --layout $(ECO2)/fault/strobe_users.txt > $(ECO2)/fault/users.txt; then echo "planted fault passed"; exit 1; fi
+	grep -x "FAIL decoder.copy_gate.gate reads decoder.strobe_previous in the netlist, but no moved load reaches it" \
+	  $(ECO2)/fault/users.txt
+
 # MASKS
 # Every base layer of the fixed GDS must equal the release fingerprint's, and the changed metal and via layers
-# are the masks of the metal revision.
-MASK_LIST = python3 scripts/mask_list.py --fingerprint $(FINGERPRINT) --fingerprint $(TOOL_FINGERPRINT) --layer-names $(FINGERPRINT_LAYERS)
-eco2-masks: $(ECO2)/6_final.gds scripts/mask_list.py
-	$(MASK_LIST) --gds $< -o $(ECO2)/reports/masks.txt
+# are the masks of the metal revision. Vias are cells placed in the top cell, so the rebuilt start's GDS, which
+# matched the fingerprint above, tells added vias from moved cells.
+MASK_LIST = python3 scripts/mask_list.py --fingerprint $(FINGERPRINT) --layer-names $(FINGERPRINT_LAYERS) \
+            --release-gds $(FINAL_GDS)
+eco2-masks: $(ECO2)/6_final.gds $(ECO2)/start.txt scripts/mask_list.py
+	$(MASK_LIST) --gds $< -o $(ECO2)/reports/masks.rst | tee $(ECO2)/reports/masks.txt
 
-# An Activ shape moved by 10 nm must fail the list on that layer.
-eco2-masks-fault: $(ECO2)/6_final.gds scripts/mask_list.py
+# An Activ shape moved by 10 nm must fail the list on that layer alone.
+eco2-masks-fault: $(ECO2)/6_final.gds $(ECO2)/start.txt scripts/mask_list.py
 	mkdir -p $(ECO2)/fault
 	python3 scripts/plant_fault.py gds $< $(ECO2)/fault/activ.gds --layer 1/0 --distance 0.01
 	if $(MASK_LIST) --gds $(ECO2)/fault/activ.gds > $(ECO2)/fault/masks.txt; then echo "planted fault passed"; exit 1; fi
-	grep -E "^FAIL|base 1/0" $(ECO2)/fault/masks.txt
+	grep "^FAIL" $(ECO2)/fault/masks.txt
+	[[ $$(grep -c "^FAIL" $(ECO2)/fault/masks.txt) == 1 ]]
+	grep -q "^FAIL base 1/0 " $(ECO2)/fault/masks.txt
+	rm $(ECO2)/fault/activ.gds
 
 # The hand-off set of release 2.1 is the fix's, built beside the release's.
 handoff: eco2-handoff
@@ -182,19 +199,21 @@ eco2-own-checks: $(ECO2)/6_final.gds eco2-handoff
 eco2-arcs: eco2-handoff scripts/lib_compare.py
 	for model in views/dre_*.lib; do \
 	  echo "$$(basename $$model)"; python3 scripts/lib_compare.py $$model $(ECO2)/handoff/lib/$$(basename $$model) \
-	    | head -8; done | tee $(ECO2)/reports/arcs.txt
+	    --top 8; done | tee $(ECO2)/reports/arcs.txt
 
-eco2-checks: $(ECO2)/6_final.gds eco2-start eco2-start-fault eco2-users eco2-masks eco2-masks-fault eco2-handoff \
-             eco2-check-fingerprint eco2-arcs
+eco2-checks: $(ECO2)/6_final.gds eco2-start eco2-start-fault eco2-users eco2-users-fault eco2-masks eco2-masks-fault \
+             eco2-handoff eco2-check-fingerprint eco2-arcs eco2-risk-paths
 	python3 scripts/check_floorplan.py --def $(ECO2)/6_final.def --config flow/config.mk --outline $(ECO2)/reports/outline.txt
 	$(MAKE) --no-print-directory eco2-own-checks
 
+# The fix's bench in CI. Its coverage and mutants, with the rest of the fix's sign-off, run in make signoff.
 eco2-signoff-quick: $(ECO2)/design.json
-	signoff run signoff/dre_eco2.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/dre_eco2.toml --only design,bench
 
-# In CI: the fix through its GDS, its start, users, masks, routed timing and the patched bench. Its hand-off set,
-# own checks and equivalence proof run in make signoff.
-eco2-ci: $(ECO2)/6_final.gds eco2-start eco2-start-fault eco2-users eco2-masks eco2-masks-fault eco2-signoff-quick
+# In CI: the fix through its GDS, its start, users, masks, fingerprint, routed timing and the patched bench. Its
+# hand-off set, own checks, equivalence proof, coverage and mutants run in make signoff.
+eco2-ci: $(ECO2)/6_final.gds eco2-start eco2-start-fault eco2-users eco2-users-fault eco2-masks eco2-masks-fault \
+         eco2-check-fingerprint eco2-signoff-quick
 	$(ECO2_MAKE) check-flow check-flow-fault
 
 # PICTURE
@@ -206,3 +225,20 @@ doc/eco2.png: $(ECO2)/6_final.def eco/picture.tcl
 	  $(VIEWER_EXE) -gui -no_init -no_splash -exit eco/picture.tcl > $(ECO2)/picture.log 2>&1 \
 	  || { tail -20 $(ECO2)/picture.log; exit 1; }
 	magick $(ECO2)/eco2.png -resize 1200x -strip $@
+
+# RISK PATHS
+# The strobe's port path to the copy clock gate's enable and the new register's D, in both modes at the slow and
+# fast corners, each corner in a session of its own.
+ECO2_RISK_RUNS := func:slow_1p08V_125C func:fast_1p32V_m40C shift:slow_1p08V_125C shift:fast_1p32V_m40C
+.PHONY: eco2-risk-paths
+eco2-risk-paths: eco2-handoff eco/risk_paths.tcl
+	previous=$$(awk '$$1 == "decoder.strobe_previous" {print $$2}' $(ECO2)/reports/mapping.txt); \
+	  [[ -n $$previous ]] || { echo "no spare for decoder.strobe_previous in the mapping"; exit 1; }; \
+	  for run in $(ECO2_RISK_RUNS); do \
+	    mode=$${run%%:*}; corner=$${run##*:}; \
+	    MODE=$$mode CORNER=$$corner LAYOUT_IN=$(ECO2_RESULTS)/6_final.odb SPEF_IN=$(ECO2)/handoff/spef/$$corner.spef \
+	      PREVIOUS_REGISTER=$$previous REPORT_OUT=$(ECO2)/reports/risk_$${mode}_$$corner.txt \
+	      $(PNR_COMMAND) eco/risk_paths.tcl > $(ECO2)/reports/risk_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(ECO2)/reports/risk_$${mode}_$$corner.log; exit 1; }; \
+	  done
+	cat $(ECO2)/reports/risk_*.txt | tee $(ECO2)/reports/risk_paths.txt

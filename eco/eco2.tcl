@@ -1,43 +1,63 @@
 # EPOCH ON THE STROBE'S RISING EDGE
-# The strobe's loads are the input pins behind its port buffer and repair inverters, clock-gate enables included.
-# Each must see the strobe itself, because the edge replaces it with the same polarity.
-set strobe_loads {}
-foreach leaf [leaves [[$block findBTerm traj_epoch] getNet]] {
-  lassign $leaf iterm inversions
-  if {$inversions % 2} {
-    error "[[$iterm getInst] getName] sees the strobe inverted"
+# The port's input buffer and the repair inverters after it form a chain that splits into the strobe's fanout
+# tree. The edge replaces the strobe where the chain splits, with that net's polarity, so the tree's own
+# repeaters carry it to the 20 loads and every leaf stays within the fanout limit of 8.
+set split [[$block findBTerm traj_epoch] getNet]
+set split_inversions 0
+while {1} {
+  set loads {}
+  foreach iterm [$split getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
   }
-  lappend strobe_loads $iterm
+  set master [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] != 1 || ![repeater $master]} {
+    break
+  }
+  incr split_inversions [string match "sg13g2_inv*" [$master getName]]
+  foreach output [[[lindex $loads 0] getInst] getITerms] {
+    if {[$output isOutputSignal]} {
+      set split [$output getNet]
+    }
+  }
 }
+set split_loads $loads
+puts "eco: the strobe splits at [$split getName] into [llength $split_loads] loads, [expr {$split_inversions % 2 ? "inverted" : "true"}]"
 
 set users [open $report_dir/strobe_users.txt w]
-foreach iterm $strobe_loads {
+foreach iterm $split_loads {
   foreach name [reached $iterm] {
     puts $users $name
   }
 }
 close $users
-puts "eco: [llength $strobe_loads] strobe loads"
 
-# The previous strobe is taken from the net that fed revision B's epoch register, behind every cell of the port
-# path, so that its hold at the fast corner is the epoch register's.
-set strobe [[[register decoder.epoch] findITerm D] getNet]
-set point [pins_center $strobe_loads]
+# The new register and the edge gate take the strobe from the split, through a spare inverter where the split is
+# inverted, which keeps the new register's D path as long as the released epoch register's.
+set point [pins_center $split_loads]
+if {$split_inversions % 2} {
+  set strobe_gate [map_gate strobe_local {inv_[01]} $point [list A $split]]
+  set strobe [output_net $strobe_gate Y eco2_strobe]
+} else {
+  set strobe $split
+}
 
 set previous [map_gate decoder.strobe_previous flop $point [list D $strobe] clk_smp]
 set previous_n [output_net $previous Q_N eco2_strobe_previous_n]
 
 set edge_gate [map_gate epoch_edge_n nand2 $point [list A $strobe B $previous_n]]
-set edge_n [output_net $edge_gate Y eco2_epoch_edge_n]
+set edge [output_net $edge_gate Y eco2_epoch_edge_n]
+if {$split_inversions % 2 == 0} {
+  set edge_gate [map_gate epoch_edge {inv_[01]} $point [list A $edge]]
+  set edge [output_net $edge_gate Y eco2_epoch_edge]
+}
 
-set edge_gate [map_gate epoch_edge {inv_[01]} $point [list A $edge_n]]
-set edge [output_net $edge_gate Y eco2_epoch_edge]
-
-# About 20 loads, spread from the decoder to the copy clock gate, so the edge is driven by a buffer.
+# The edge reaches the tree's repeaters, which lie apart, through a spare buffer.
 set drive_gate [map_gate epoch_edge_drive buf $point [list A $edge]]
 set epoch_edge [output_net $drive_gate X eco2_epoch_edge_drive]
 
-foreach iterm $strobe_loads {
+foreach iterm $split_loads {
   move_load $iterm $epoch_edge
 }
 
