@@ -229,3 +229,64 @@ requirements and the plan, working cases at limits, errors and mode changes.
        must equal the committed one
      - sign-off ``rebuilt`` on ``views/dre.lef``; geometry against release
        1.2's abstract in run 15
+
+Metal fix 1 review
+------------------
+
+The plan's section on release 2.1 was read by one reader who had only the
+requirements and the plan, working cases in operation, at reset and against the
+timing budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R26. Tracing back from the changed registers' D pins never reaches the
+       copy clock gate's enable. With the strobe low at edge 0 and high at
+       edges 1 and 2 and a ratio arriving between them, the edited netlist
+       would still open the gate at edge 2 and apply the ratio inside the
+       epoch.
+     - serious
+     - the loads to move are taken from the released strobe net behind its
+       buffers, clock-gate enables included, and checked against the users
+       that the patched netlist names
+     - ``make eco2-users``; equivalence of the fixed layout with the patched
+       netlist; bench case of a ratio write during a held strobe (which tests
+       the ``epoch`` register that applies the ratio, since the copy gate's
+       output is not visible at the ports)
+   * - R27. The reset rule named an edge at which the decoder is still in
+       reset, so a strobe that rises at the first edge after ``rst_smp_n``
+       and is held to the third gives no epoch, where a bench written from the
+       plan expected one.
+     - serious
+     - epochs are taken from the decoder's release at the third edge, and a
+       strobe that rises earlier is lost even if held (interface
+       specification, section Trajectory)
+     - bench cases of a strobe that rises at the decoder's first edge, or
+       before it, and is held (no epoch until it drops); the model's
+       self-check of a strobe that rises at the release edge. Whether that
+       edge itself is an epoch cannot be seen at the ports, and rests on the
+       equivalence proof (run 17)
+   * - R28. The new register's D on the strobe's port net ahead of revision
+       B's hold delay would have the block's thinnest hold margin, and a
+       metal-only fix cannot add a delay cell.
+     - serious
+     - D is taken from the net that fed revision B's ``epoch`` register, and
+       the edit reads setup and fast-corner hold at every used spare
+     - the fix's mapping table; sign-off timing of ``dre_eco2``, hold at the
+       fast corner in both modes
+   * - R29. Two partial sign-off runs are not a sign-off.
+     - serious
+     - one ``make signoff`` from a clean checkout rebuilds revision B, signs
+       it off, applies the fix and signs it off
+     - that run's record
+   * - R30. A metal revision number restarts on the next base, which would
+       read 0xDE03 again with the edge rule.
+     - minor
+     - IDENT's bits 7 to 4 are a revision level that rises with every change
+       that software can see and never goes down
+     - bench read of IDENT (0xDE13)

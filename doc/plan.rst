@@ -367,8 +367,11 @@ which the fix connects beside the spare input that it drives.
 Spare flip-flops
 ~~~~~~~~~~~~~~~~
 
-Spare flip-flops are shared between the clocks by register count: 94 on clk_smp
-(11,797 registers), 5 on clk_mem (696) and 5 on clk_ring (589). After global
+Spare flip-flops are shared between the clocks by register count: 91 on clk_smp
+(11,797 registers), 5 on clk_mem (696) and 5 on clk_ring (589). Each clock's
+exact share of the 101 flip-flops (91.08, 5.37 and 4.55 of the 13,082
+registers) is rounded down, and the one left over goes to the largest remainder,
+which is clk_ring's. After global
 placement each register counts towards the spare flip-flop nearest to it, and
 clk_ring and then clk_mem take the spares that most of their registers are
 nearest to, so that each stands beside its own domain's logic. Its clock pin
@@ -397,12 +400,78 @@ scripts in ``eco/``, which release 1.2 used for ECO 1:
 - ``eco/frozen_table.py`` writes the removed cells as the exceptions of the
   fix's ``[frozen]`` table.
 
-These add new cells, so they serve an all-layer fix. A metal-only fix must
-map the changed cone onto the spare types, take the nearest free spare that
-keeps slack, leave the dead gates in place and route only the changed nets.
-That mode is written by the release that first needs it, and it starts from a
-rebuild that ``make check-fingerprint`` has matched with the released
-fingerprint.
+These add new cells, so they serve an all-layer fix. The metal-only mode of the
+database edit is ``eco/metal_fix.tcl``, which release 2.1 first used:
+
+- it reads the routed database, a change file written in the release's own
+  nets (``ECO_CHANGES``) and both sign-off corners' Liberty;
+- each logic gate of the change takes the nearest free spare of its type, by
+  Manhattan distance from the pins that it joins, and its used inputs leave the
+  group's tie nets (unused inputs stay tied);
+- loads move from their old net to the new one, dead gates stay in place, and no
+  cell is added, removed, moved or resized, which the script confirms against
+  the start before it writes;
+- only the touched nets lose their wires and are routed again, by incremental
+  global and detailed routing, with no repair step;
+- a net that breaks the antenna rule takes a free diode of the nearest group;
+- it prints a mapping table (logic gate, spare, distance, setup and hold slack
+  from placement estimates with both corners loaded) and the list of used
+  spares.
+
+Metal fix 1: release 2.1
+------------------------
+
+Release 2.1 changes two things that software can see (interface
+specification, sections Trajectory and Register ring): an epoch is the rising
+edge of ``traj_epoch``, and IDENT carries the revision level 1 (0xDE13). The
+RTL, the reference model and the bench change as ``eco/eco2.patch``, which
+``make eco2`` applies to a copy. The patched RTL adds one register
+(``decoder.strobe_previous``, no reset) and feeds ``traj_epoch &&
+!strobe_previous`` to every user of the strobe in the decoder.
+
+The fix starts from revision B's routed database only once the rebuild has
+matched the release fingerprint in every item (``make eco2-start``). A Metal1
+shape moved by 10 nm stops it (``eco2-start-fault``).
+
+The change is stated in ``eco/eco2.tcl`` by query:
+
+- the strobe's port path is the chain of the input buffer and repair inverters
+  from ``traj_epoch`` up to the net where it splits into the fanout tree (three
+  inverters that drive 20 loads, the copy clock gate's enable among them). The
+  edge replaces the strobe at that split, with the split's polarity, so the
+  tree's own inverters carry it and every net stays within the fanout limit
+  of 8. A single ``buf_4`` cannot drive the 20 loads, since 8 is the limit;
+- a spare inverter takes the strobe back to its true polarity from the split,
+  so the new register's D path has as many stages as the path that fed
+  revision B's ``epoch`` register;
+- ``decoder.strobe_previous`` maps onto the nearest clk_smp spare flip-flop,
+  whose D leaves its tie for that net, and which keeps its clock, reset tie and
+  chain;
+- the inverted edge is a spare NAND2 of the strobe and the flip-flop's ``Q_N``,
+  and a spare ``buf_4`` carries it to the three tree inverters, which lie apart;
+- IDENT's bit 4 rises. Its read term (the net of bit 4's read path that no
+  other bit shares and that holds neither the ring input nor the output register)
+  takes an OR with the net that selects IDENT (the net that every read path of a
+  bit at 1 shares and no bit at 0 uses), built from a spare NOR2 and inverter.
+
+Synthesis of the patched RTL folds the edge into each user's gates (it reads
+the inverted edge through its own NAND2), so its cells cannot be laid onto the
+released logic one for one. The gates are therefore written for the released
+nets, and two checks tie them to the patched netlist: ``make eco2-users``
+requires that the registers and clock gates reached by the moved pins are
+exactly those that read ``strobe_previous`` in the patched netlist (20 of them),
+and the equivalence proof compares the fixed layout with the patched netlist.
+
+The fix touches 13 nets: the six new nets, the split net whose loads move, the
+IDENT read term and select, and four spare tie nets that lose an input. A diode
+for an antenna joins one of these nets and adds none. Sign-off's
+``nets_rerouted`` is bounded at 13, so a fix whose routing moves any other net
+fails.
+
+The per-layer GDS digests of the fixed layout must equal the release
+fingerprint on every base layer, and the metal and via layers that differ are
+the masks of the revision (``make eco2-masks``). An Activ shape moved by 10 nm
+fails it (``eco2-masks-fault``).
 
 RTL freeze
 ----------
