@@ -8,6 +8,45 @@ and test it. The ports and registers are specified in the interface
 specification, and the outline is derived in the implementation plan. The
 views named here are built by ``make handoff`` from the signed-off layout.
 
+Release 2.1
+-----------
+
+Release 2.1 is ECO 2, a metal-only fix of revision B: every cell, filler and
+base layer stays where release 2.0 put it, and the change is carried on spare
+cells. Two things change for software (interface specification, sections
+Trajectory and Register ring):
+
+- an epoch is a clk_smp edge at which ``traj_epoch`` is high and was low at the
+  edge before. A source may stretch the strobe, and it must drop it for one
+  edge between two epochs. The decoder takes epochs from its release at the
+  third clk_smp edge after ``rst_smp_n`` rises, and a strobe that rises earlier
+  is lost even if held. Latency is still 22 cycles from the epoch edge;
+- IDENT reads 0xDE13. Bits 7 to 4 are a revision level (0 up to release 2.0, 1
+  from release 2.1) that rises with every change that software can see, so
+  software can tell the epoch rule from IDENT alone.
+
+For the chip:
+
+- only metal and via masks change: Metal1 to Metal5 and Via1 to Via4.
+  TopVia1, TopMetal1 and every base layer (wells, active, poly, implants,
+  contacts) are release 2.0's, and so are the cell list and every instance but
+  the vias of the top cell (``make eco2-masks``, ``reports/masks.rst``);
+- the LEF abstract is release 2.0's ``views/dre.lef``, byte for byte;
+- the Liberty models are rebuilt from the fixed layout and committed under
+  ``views/eco2/``. The arcs that moved are ``traj_epoch``'s setup (up to
+  +0.374 ns at the slow corner) and hold (up to +0.146 ns), because the strobe
+  now passes the edge gate before its loads, and clk_ring's minimum period
+  (+0.148 ns), through the IDENT read path. Every other arc moved by 0.05 ns or
+  less, from the coupling of the new wires (``traj_data[3]`` setup -0.050 ns).
+  The chip must time release 2.1 with these models;
+- the scan chains are release 2.0's, and the spare flip-flop that holds the new
+  register (``spare_35_flop``) stays on its clk_smp chain, so the shift
+  patterns of release 2.0 still shift, but the capture responses of the
+  decoder's logic change and must be generated again;
+- the GDS, database, DEF, netlists, SPEF and hand-off SDC are under
+  ``build/eco2/handoff``, and the fixed layout's own fingerprint is committed
+  as ``signoff/dre_eco2.fingerprint`` for the next fix.
+
 Release 2.0
 -----------
 
