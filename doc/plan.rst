@@ -408,6 +408,10 @@ database edit is ``eco/metal_fix.tcl``, which release 2.1 first used:
 - each logic gate of the change takes the nearest free spare of its type, by
   Manhattan distance from the pins that it joins, and its used inputs leave the
   group's tie nets (unused inputs stay tied);
+- a gate whose setup or fast-corner hold slack, from placement estimates, falls
+  below ``ECO_MIN_SLACK`` (0 ns unless given) moves to the next nearest of up
+  to four other spares of its kind, and the edit stops if none of them holds
+  the slack (``make eco2-slack-fault`` asks 0.3 ns and sees it stop);
 - loads move from their old net to the new one, dead gates stay in place, and no
   cell is added, removed, moved or resized, which the script confirms against
   the start before it writes;

@@ -112,6 +112,21 @@ $(ECO2_RESULTS)/6_1_fill.odb: $(ECO2)/eco.sha
 $(ECO2)/reports/mapping.txt $(ECO2)/reports/used_spares.txt $(ECO2)/reports/strobe_users.txt: \
   $(ECO2_RESULTS)/6_1_fill.odb ;
 
+# With 0.3 ns asked of every used spare, more than the strobe path has, the edit must try other spares and then
+# stop, writing no database.
+.PHONY: eco2-slack-fault
+eco2-slack-fault: $(ECO2)/start.txt
+	rm -rf $(ECO2)/fault/slack
+	mkdir -p $(ECO2)/fault/slack
+	if LAYOUT_IN=$(FINAL_ODB) LAYOUT_OUT=$(ECO2)/fault/slack/6_1_fill.odb ECO_CHANGES=eco/eco2.tcl ECO_MIN_SLACK=0.3 \
+	    ECO_REPORTS=$(ECO2)/fault/slack ECO_DRC_REPORT=$(ECO2)/fault/slack/drc.rpt ECO_SDC=constraints/func.sdc \
+	    SLOW_LIB_FILES="$(ECO2_LIBS_slow)" FAST_LIB_FILES="$(ECO2_LIBS_fast)" \
+	    FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	    $(PNR_COMMAND) eco/metal_fix.tcl > $(ECO2)/fault/slack/eco.log 2>&1; then echo "planted fault passed"; exit 1; fi
+	grep "moves to" $(ECO2)/fault/slack/eco.log | head -3
+	grep "slack below 0.3 ns after mapping" $(ECO2)/fault/slack/eco.log
+	[[ ! -e $(ECO2)/fault/slack/6_1_fill.odb ]]
+
 $(ECO2)/6_final.def: $(ECO2_RESULTS)/6_1_fill.odb
 	$(ECO2_ORFS) do-6_final.sdc do-6_report
 	cp $(ECO2_RESULTS)/6_final.def $@
@@ -201,8 +216,8 @@ eco2-arcs: eco2-handoff scripts/lib_compare.py
 	  echo "$$(basename $$model)"; python3 scripts/lib_compare.py $$model $(ECO2)/handoff/lib/$$(basename $$model) \
 	    --top 8; done | tee $(ECO2)/reports/arcs.txt
 
-eco2-checks: $(ECO2)/6_final.gds eco2-start eco2-start-fault eco2-users eco2-users-fault eco2-masks eco2-masks-fault \
-             eco2-handoff eco2-check-fingerprint eco2-arcs eco2-risk-paths
+eco2-checks: $(ECO2)/6_final.gds eco2-start eco2-start-fault eco2-users eco2-users-fault eco2-slack-fault eco2-masks \
+             eco2-masks-fault eco2-handoff eco2-check-fingerprint eco2-arcs eco2-risk-paths
 	python3 scripts/check_floorplan.py --def $(ECO2)/6_final.def --config flow/config.mk --outline $(ECO2)/reports/outline.txt
 	$(MAKE) --no-print-directory eco2-own-checks
 

@@ -194,10 +194,16 @@ proc clock_of {inst} {
   lsort -unique $names
 }
 
+# The tie net that each used input left, so that a spare given up again goes back to it.
+set ties [dict create]
 proc connect {inst pin net} {
+  global ties
   set iterm [$inst findITerm $pin]
   touch [$iterm getNet]
   set old [$iterm getNet]
+  if {$old ne "NULL" && [string match "spare_*" [$old getName]]} {
+    dict set ties [list [$inst getName] $pin] $old
+  }
   if {$old ne "NULL"} {
     $old setDoNotTouch 0
     $iterm disconnect
@@ -217,8 +223,9 @@ proc new_net {name} {
 # Each logic gate of the change takes a spare of its kind near the pins that it joins, and the pins are connected
 # at once so that the next gate's place and the slack see them.
 set mapping {}
+set gate_pins [dict create]
 proc map_gate {gate kind point pins {clock ""}} {
-  global used mapping
+  global used mapping gate_pins
   set candidates [spares_near $kind $point $clock]
   if {![llength $candidates]} {
     error "no free spare $kind for $gate"
@@ -227,14 +234,66 @@ proc map_gate {gate kind point pins {clock ""}} {
   $inst setDoNotTouch 0
   foreach {pin net} $pins {
     connect $inst $pin $net
+    dict lappend gate_pins [$inst getName] $pin
   }
   $inst setDoNotTouch 1
   dict set used [$inst getName] $gate
-  lappend mapping [list $gate $kind $inst $distance]
+  lappend mapping [list $gate $kind $inst $distance [lrange $candidates 1 4]]
   return $inst
 }
 
+# A gate moves to another spare of its kind: each pin that the change joined passes to the same pin of the new
+# spare, and the old spare's inputs go back to their tie nets. A flip-flop's clock and chain stay as they are.
+proc move_gate {gate old new} {
+  global used ties gate_pins
+  set moved {}
+  foreach pin [dict get $gate_pins [$old getName]] {
+    lappend moved $pin [[$old findITerm $pin] getNet]
+  }
+  dict unset gate_pins [$old getName]
+  dict set gate_pins [$new getName] [dict keys $moved]
+  $old setDoNotTouch 0
+  $new setDoNotTouch 0
+  foreach {pin net} $moved {
+    set iterm [$old findITerm $pin]
+    $iterm disconnect
+    if {[$iterm isInputSignal]} {
+      set tie [dict get $ties [list [$old getName] $pin]]
+      $tie setDoNotTouch 0
+      $iterm connect $tie
+      $tie setDoNotTouch 1
+      touch $tie
+    }
+    if {[$iterm isOutputSignal]} {
+      [$new findITerm $pin] connect $net
+    } else {
+      connect $new $pin $net
+    }
+  }
+  $old setDoNotTouch 1
+  $new setDoNotTouch 1
+  dict unset used [$old getName]
+  dict set used [$new getName] $gate
+}
+
+proc gate_slack {inst} {
+  set setup 1e9
+  set hold 1e9
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [string match "spare_*" [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+    set hold [expr {min($hold, [get_property $pin slack_min])}]
+  }
+  list $setup $hold
+}
+
 proc output_net {inst pin name} {
+  global gate_pins
+  dict lappend gate_pins [$inst getName] $pin
   set iterm [$inst findITerm $pin]
   if {[$iterm getNet] ne "NULL"} {
     error "[$inst getName] $pin already drives [[$iterm getNet] getName]"
@@ -298,41 +357,47 @@ proc reached {iterm} {
   lsort -unique $found
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "[$net getName] has no driver"
-}
 
 # THE CHANGE
 source $::env(ECO_CHANGES)
 
 # SLACK OF THE MAPPING
 # The worst setup and hold slack over the pins that each used spare now joins, from placement estimates. Both
-# corners are loaded, so setup is the slow corner's and hold the fast one's.
+# corners are loaded, so setup is the slow corner's and hold the fast one's. A gate below ECO_MIN_SLACK moves to
+# the next nearest of up to four other spares of its kind, and the edit stops if none of them holds the slack.
+set min_slack [expr {[info exists ::env(ECO_MIN_SLACK)] ? $::env(ECO_MIN_SLACK) : 0.0}]
 estimate_parasitics -placement
+set checked {}
+foreach entry $mapping {
+  lassign $entry gate kind inst distance candidates
+  lassign [gate_slack $inst] setup hold
+  while {min($setup, $hold) < $min_slack && [llength $candidates]} {
+    lassign [lindex $candidates 0] next next_distance
+    set candidates [lrange $candidates 1 end]
+    if {![free_spare $next]} {
+      continue
+    }
+    puts [format "eco: %s on %s has %.3f ns setup and %.3f ns hold, so it moves to %s" $gate [$inst getName] \
+      $setup $hold [$next getName]]
+    move_gate $gate $inst $next
+    set inst $next
+    set distance $next_distance
+    estimate_parasitics -placement
+    lassign [gate_slack $inst] setup hold
+  }
+  lappend checked [list $gate $kind $inst $distance]
+}
+set mapping $checked
+
 set table [open $report_dir/mapping.txt w]
 puts $table [format "%-26s %-24s %-16s %9s %9s %9s" gate spare master distance setup hold]
 set failed {}
 foreach entry $mapping {
   lassign $entry gate kind inst distance
-  set setup 1e9
-  set hold 1e9
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [string match "spare_*" [$net getName]] || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set setup [expr {min($setup, [get_property $pin slack_max])}]
-    set hold [expr {min($hold, [get_property $pin slack_min])}]
-  }
+  lassign [gate_slack $inst] setup hold
   puts $table [format "%-26s %-24s %-16s %9.1f %9.3f %9.3f" $gate [$inst getName] [[$inst getMaster] getName] \
     $distance $setup $hold]
-  if {$setup < 0 || $hold < 0} {
+  if {min($setup, $hold) < $min_slack} {
     lappend failed $gate
   }
 }
@@ -340,7 +405,7 @@ close $table
 puts "eco: mapping"
 puts [read [set file [open $report_dir/mapping.txt]]][close $file]
 if {[llength $failed]} {
-  error "negative slack after mapping: $failed"
+  error "slack below $min_slack ns after mapping: $failed"
 }
 
 set list [open $report_dir/used_spares.txt w]
