@@ -466,6 +466,11 @@ requires that the registers and clock gates reached by the moved pins are
 exactly those that read ``strobe_previous`` in the patched netlist (20 of them),
 and the equivalence proof compares the fixed layout with the patched netlist.
 
+The strobe now passes three more gates before its loads. On the extracted
+layout the copy clock gate's enable keeps 1.158 ns of setup slack at the slow
+corner, against 1.531 ns in revision B, and the new register's D keeps
+0.097 ns of hold at the fast corner (run 17).
+
 The fix touches 13 nets: the six new nets, the split net whose loads move, the
 IDENT read term and select, and four spare tie nets that lose an input. A diode
 for an antenna joins one of these nets and adds none. Sign-off's

@@ -155,13 +155,19 @@ netlist.
      - ECO 2 (run 18)
    * - Setup WNS, clk_smp, slow, func
      - +0.691 ns
-     - see run 18
+     - +0.691 ns
    * - TNS
      - 0.0
      - 0.0
+   * - IR drop
+     - 0.158%
+     - 0.158%
+   * - Power (workload, typical)
+     - 201.38 mW
+     - 201.4 mW
    * - Hold, fast
      - +0.065 ns
-     - see run 18
+     - +0.065 ns
    * - Copy gate enable setup, slow, func (risk-path report)
      - +1.531 ns
      - +1.158 ns
@@ -182,6 +188,10 @@ netlist.
      - all layers
      - Metal1 to Metal5, Via1 to Via4
 
-Not run here: the one clean ``make signoff`` of both configurations, which
-release 2.1 still needs (R29). The chain flush, four-state check and
-equivalence proof of the fixed netlist are in run 18.
+The fix's own checks ran on the fixed layout as on revision B's, each with
+its planted fault: floorplan, flow, skew at three corners, hold buffers,
+hand-off SDC, abstract, views, integration trial, spare report, chain flush
+(16 chains), four-state check and the equivalence proof of the routed netlist
+(exit 0 after 558 s; the planted gate refuted at ``pt_out[5]``). Not run here:
+the one clean ``make signoff`` of both configurations, which release 2.1 still
+needs (R29).

@@ -144,3 +144,19 @@ the clock that binds. Area is the standard-cell area without the SRAMs.
      - 0
      - 0 (router and KLayout)
      - 2.077
+   * - `17 <17-eco2.rst>`_ release 2.1, ECO 2 on revision B's spares, metal only
+     - ECO stage, GDS, hand-off, own checks
+     - +0.927 (flow)
+     - 0.0
+     - +0.097 (new register's D, fast, own report)
+     - 0
+     - 0 (router)
+     - 2.077
+   * - `18 <18-eco2-signoff.rst>`_ release 2.1, development sign-off of ECO 2
+     - full sign-off, every check but record passed
+     - +0.691 (sign-off)
+     - 0.0
+     - +0.065 (func and shift, fast, sign-off)
+     - 0
+     - 0 (router and KLayout)
+     - 2.077
