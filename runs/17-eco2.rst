@@ -4,9 +4,11 @@
 ECO 2 carries release 2.1's two changes (an epoch on the strobe's rising edge,
 and IDENT at 0xDE13) into revision B's routed layout on spare cells alone
 (plan, section Metal fix 1). We built it with ``make eco2 eco2-checks`` at 8
-threads on commit ``c4706ff`` and the commits after it up to the run record,
-in the working tree, from revision B rebuilt by make. The rebuilt start
-matched the release fingerprint in all 44 items before the edit ran.
+threads in the working tree at commit ``c0928d6``, from revision B rebuilt by
+make. The rebuilt start matched the release fingerprint in all 44 items before
+the edit ran. Later commits change the edit only in paths that this fix does
+not take, and the fix rebuilt with them matched its own fingerprint in all 44
+items, as did the fix rebuilt in a clean checkout by the CI rehearsal.
 
 The edit took 15 s, of which routing the 13 touched nets took 3 s. It used six
 spares of two groups, added, removed, moved and resized no cell, and the
@@ -63,8 +65,7 @@ The checks of the fix, each also on its planted fault:
 
 The touched nets held 417 um of wire in revision B and hold 886 um after the
 fix, and the whole design's wire grew by the same 469 um (OpenDB's wire
-lengths of the two databases). A second build of the fix in another folder
-matched the fix's fingerprint in all 44 items.
+lengths of the two databases).
 
 The fix's bench keeps its 12 runs and adds the new cases as phases of them
 (``eco/eco2.patch``). Each case was seen to fail on revision B's RTL, in a
