@@ -275,10 +275,13 @@ timing budgets.
        B's hold delay would have the block's thinnest hold margin, and a
        metal-only fix cannot add a delay cell.
      - serious
-     - D is taken from the net that fed revision B's ``epoch`` register, and
-       the edit reads setup and fast-corner hold at every used spare
-     - the fix's mapping table; sign-off timing of ``dre_eco2``, hold at the
-       fast corner in both modes
+     - D is taken behind the port path's cells, through a spare inverter on
+       the strobe's split, with as many stages as the path that fed revision
+       B's ``epoch`` register (whose net now carries the edge), and the edit
+       reads setup and fast-corner hold at every used spare
+     - the fix's mapping table and risk paths (+0.097 ns at the fast corner,
+       run 17); sign-off timing of ``dre_eco2``, hold at the fast corner in
+       both modes (run 18)
    * - R29. Two partial sign-off runs are not a sign-off.
      - serious
      - one ``make signoff`` from a clean checkout rebuilds revision B, signs
