@@ -263,15 +263,18 @@ OWN_CHECKS := check-model check-model-fault check-floorplan check-floorplan-faul
               check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault check-views check-views-fault \
               check-trial check-trial-fault check-spares check-spares-fault check-fingerprint check-fingerprint-fault \
               netlist-checks rtl-proof rtl-proof-fault
-# Revision B is signed off first, and ECO 2 is then built on it, checked and signed off with its own
-# configuration. Both sign-off runs are made whatever the first one gives, one after the other, since each takes
-# up to 40 GB.
+# Revision B is signed off first, and ECO 2 is then signed off with its own configuration. The fix is built on
+# revision B before either run, since make handoff builds its hand-off set. The fix's own checks (about 40 min,
+# a few GB) run beside revision B's sign-off run, and their log is printed when they end. The two sign-off runs
+# take up to 40 GB each, so they run one after the other, and both are made whatever the first one gives.
 SIGNOFF_ARGS ?=
 SIGNOFF_ECO2_ARGS ?= $(SIGNOFF_ARGS)
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def handoff $(OWN_CHECKS)
-	status=0; \
+	status=0; mkdir -p $(ECO2); \
+	  $(MAKE) --no-print-directory eco2 eco2-checks > $(ECO2)/signoff-checks.log 2>&1 & checks=$$!; \
 	  signoff run signoff/dre.toml $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) --no-print-directory eco2 eco2-checks || status=1; \
+	  if wait $$checks; then result=passed; else result=failed; status=1; fi; \
+	  cat $(ECO2)/signoff-checks.log; echo "ECO 2 checks $$result ($(ECO2)/signoff-checks.log)"; \
 	  signoff run signoff/dre_eco2.toml $(SIGNOFF_ECO2_ARGS) || status=1; \
 	  exit $$status
 
