@@ -265,17 +265,29 @@ OWN_CHECKS := check-model check-model-fault check-floorplan check-floorplan-faul
               netlist-checks rtl-proof rtl-proof-fault
 # Revision B is signed off first, and ECO 2 is then signed off with its own configuration. The fix is built on
 # revision B before either run, since make handoff builds its hand-off set. The fix's own checks (about 40 min,
-# a few GB) run beside revision B's sign-off run, and their log is printed when they end. The two sign-off runs
-# take up to 40 GB each, so they run one after the other, and both are made whatever the first one gives.
+# a few GB) run beside revision B's sign-off run. A sign-off run takes up to 40 GB in its first 40 min and then
+# spends about 2 h in one DRC process of the kit's extra rules. The fix's run starts after its own checks, once
+# 38 GB have stayed free for 5 min, which is in revision B's DRC tail or, failing that, when revision B's run ends.
+# This saves up to 2 h. The fix's logs are printed when both runs have ended; both runs are made whatever the
+# other one gives.
 SIGNOFF_ARGS ?=
 SIGNOFF_ECO2_ARGS ?= $(SIGNOFF_ARGS)
+SIGNOFF_FREE_GB ?= 38
+SIGNOFF_FREE_MIN ?= 5
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def handoff $(OWN_CHECKS)
-	status=0; mkdir -p $(ECO2); \
-	  $(MAKE) --no-print-directory eco2 eco2-checks > $(ECO2)/signoff-checks.log 2>&1 & checks=$$!; \
-	  signoff run signoff/dre.toml $(SIGNOFF_ARGS) || status=1; \
-	  if wait $$checks; then result=passed; else result=failed; status=1; fi; \
-	  cat $(ECO2)/signoff-checks.log; echo "ECO 2 checks $$result ($(ECO2)/signoff-checks.log)"; \
-	  signoff run signoff/dre_eco2.toml $(SIGNOFF_ECO2_ARGS) || status=1; \
+	status=0; mkdir -p $(ECO2); rm -f $(ECO2)/signoff-checks.result $(ECO2)/signoff-run.status; \
+	  signoff run signoff/dre.toml $(SIGNOFF_ARGS) & base=$$!; \
+	  { if $(MAKE) --no-print-directory eco2 eco2-checks > $(ECO2)/signoff-checks.log 2>&1; \
+	    then echo passed; else echo failed; fi > $(ECO2)/signoff-checks.result; \
+	    scripts/wait_memory.sh $(SIGNOFF_FREE_GB) $(SIGNOFF_FREE_MIN) $$base > $(ECO2)/signoff-wait.log 2>&1 \
+	      || tail --pid=$$base -f /dev/null; \
+	    signoff run signoff/dre_eco2.toml $(SIGNOFF_ECO2_ARGS) > $(ECO2)/signoff-run.log 2>&1; \
+	    echo $$? > $(ECO2)/signoff-run.status; } & fix=$$!; \
+	  wait $$base || status=1; wait $$fix; \
+	  cat $(ECO2)/signoff-checks.log; result=$$(cat $(ECO2)/signoff-checks.result 2>/dev/null || echo failed); \
+	  echo "ECO 2 checks $$result ($(ECO2)/signoff-checks.log)"; [ "$$result" = passed ] || status=1; \
+	  cat $(ECO2)/signoff-wait.log $(ECO2)/signoff-run.log; \
+	  [ "$$(cat $(ECO2)/signoff-run.status 2>/dev/null)" = 0 ] || status=1; \
 	  exit $$status
 
 ci: signoff-quick check-model check-model-fault place timing picture check-floorplan check-floorplan-fault early gds route-reports final-picture \
