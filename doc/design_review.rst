@@ -286,8 +286,9 @@ timing budgets.
      - serious
      - one ``make signoff`` from a clean checkout rebuilds revision B, signs
        it off, applies the fix and signs it off
-     - that run's record, not made yet (``release-2.1-signoff`` in
-       ``signoff/pending``); the fix's development run is run 18
+     - run 19: both configurations ended in SIGNOFF PASS and the own checks
+       passed, and the fix's release run passed; the fix's development run is
+       run 18
    * - R30. A metal revision number restarts on the next base, which would
        read 0xDE03 again with the edge rule.
      - minor

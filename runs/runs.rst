@@ -160,3 +160,11 @@ the clock that binds. Area is the standard-cell area without the SRAMs.
      - 0
      - 0 (router and KLayout)
      - 2.077
+   * - `19 <19-release-signoff.rst>`_ release 2.1, revision B and ECO 2 from a clean checkout
+     - own checks, both full sign-offs and the fix's release run, PASS
+     - +0.691 (sign-off)
+     - 0.0
+     - +0.065 (func and shift, fast, sign-off)
+     - 0
+     - 0 (router and KLayout)
+     - 2.077
