@@ -12,24 +12,25 @@ asynchronous clocks (127.875 MHz datapath) and full scan. The RTL is frozen.
 
 ## Status
 
-**Release 2.1, not signed off yet.** ECO 2 is a metal-only fix of revision B on
-its spare cells: an epoch is now the strobe's rising edge, and IDENT reads
-0xDE13, with a revision level in bits 7 to 4 (interface specification, sections
-Trajectory and Register ring). `make eco2` patches a copy of the sources with
-[eco/eco2.patch](eco/eco2.patch), checks that the rebuilt revision B matches the
-release fingerprint, and edits its routed database in metal only
-([plan](doc/plan.rst), section Metal fix 1). No cell, filler or base layer
-moves: six spares of two groups take the change, 13 nets are routed again, and
-Metal1 to Metal5 and Via1 to Via4 are the masks that change (run 17). A
-development run of `signoff/dre_eco2.toml` on that build passed 32 checks, DRC
-with the kit's extra rules and LVS included, and failed only `record`, since
-it ran without `--record` (run 18). The one `make signoff` from a clean
-checkout that signs off revision B and the fix in one run has not been made, so
-release 2.1 is open as `release-2.1-signoff` in
-[signoff/pending](signoff/pending). The figures below come from commit
-`c0928d6` and the commits after it up to the run records.
+**Release 2.1 is signed off at commit `20ab2b1` (run 19).** ECO 2 is a
+metal-only fix of revision B on its spare cells: an epoch is now the strobe's
+rising edge, and IDENT reads 0xDE13, with a revision level in bits 7 to 4
+(interface specification, sections Trajectory and Register ring). `make eco2`
+patches a copy of the sources with [eco/eco2.patch](eco/eco2.patch), checks
+that the rebuilt revision B matches the release fingerprint, and edits its
+routed database in metal only ([plan](doc/plan.rst), section Metal fix 1). No
+cell, filler or base layer moves: six spares of two groups take the change, 13
+nets are routed again, and Metal1 to Metal5 and Via1 to Via4 are the masks that
+change (run 17). From a clean checkout with an empty build folder,
+`make signoff SIGNOFF_ARGS=--record` rebuilt revision B, signed it off
+(`SIGNOFF PASS dre`, 31 checks), built the fix on it, passed the fix's own
+checks and signed it off (`SIGNOFF PASS dre_eco2`, 32 checks), DRC with the
+kit's extra rules and LVS included, in 2 h 23 min. `signoff run
+signoff/dre_eco2.toml --release` then passed on the same build with 33 checks
+and `signoff/pending` empty (run 19). The figures below come from commit
+`20ab2b1`; the run records were committed after it.
 
-**Release 2.0** is the signed-off release. Revision B, the block's next
+**Release 2.0** is the release before it. Revision B, the block's next
 full-layer build, is signed off at commit `0f5828d`. From a clean checkout with
 an empty build folder, `make signoff SIGNOFF_ARGS=--record` rebuilt synthesis,
 the layout and the hand-off set, passed the project's own checks, each with its
@@ -55,12 +56,13 @@ Revision B has release 1.2's function, outline, pins, macro places, clocks,
 modes and limits (run 15), with ECO 1's saturating counts in its sources and
 101 spare-cell groups for metal-only fixes.
 
-Releases are rebuilt from their own commits: `0f5828d` (release 2.0, run 16),
+Releases are rebuilt from their own commits: `20ab2b1` (release 2.1, run 19),
+`0f5828d` (release 2.0, run 16),
 `630e287` (release 1.2, `make eco1` for ECO 1's layout, run 14) and `76f70da`
 (release 1.1, run 13). The sign-off figures of release 1.2's configuration
 (`dre_eco1` rows of `runs/signoff.csv`) are kept at commit `3c691cd`.
 
-| Target | Limit | Revision B, signed off (run 16) | ECO 2, development sign-off (runs 17, 18) |
+| Target | Limit | Revision B, signed off (run 16) | ECO 2, release 2.1, signed off (runs 17, 19) |
 |---|---|---|---|
 | Setup, clk_smp and clk_mem, slow corner | 0.23 / 0.30 ns uncertainty, 5% OCV | +0.691 ns worst | +0.691 ns worst; strobe to copy gate +1.158 ns (own report) |
 | Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.065 ns worst (fast) | +0.065 ns worst (fast); new register +0.097 ns (own report) |
@@ -78,9 +80,7 @@ Releases are rebuilt from their own commits: `0f5828d` (release 2.0, run 16),
 | DRC, LVS, antennas, router | none | none | none; base layers identical, 9 metal and via masks changed |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% / 99.3%; 28 of 30 and 19 of 20 | 99.9% / 99.3%; 28 of 30 and 19 of 20 |
 
-Open and thin, as the records give them: release 2.1 is not signed off until
-one clean `make signoff` with `--record` passes both configurations, and its
-development run failed only on the missing record; the fix's spare buffer
+Open and thin, as the records give them: the fix's spare buffer
 drives the released strobe tree rather than the loads themselves, because of
 the fanout limit, and the new register's D comes from a spare inverter on that
 tree rather than from the net that fed `epoch` (run 17); whether the decoder's
@@ -115,10 +115,11 @@ routed netlist; and ECO 2 through its GDS, with its start against the release
 fingerprint, its users, mask list and fingerprint checks, its routed timing and
 the patched bench. `make signoff` rebuilds everything from a clean checkout,
 runs the project's own checks and the RTL proof, and then revision B's whole
-sign-off, which took 3 h 5 min in run 16, 2 h 33 min of it in the sign-off
-command and most of that in the kit's extra DRC rules. It then builds ECO 2,
-runs its own checks and its whole sign-off (`signoff/dre_eco2.toml`), which
-took about as long again in run 18. `SIGNOFF_ARGS=--record` renews
+sign-off. It builds ECO 2 on it and runs the fix's own checks beside that
+run, and then the fix's whole sign-off (`signoff/dre_eco2.toml`). The fix's
+run starts once 38 GB have stayed free for 5 min, or when revision B's ends;
+in run 19 it started when revision B's ended, and the whole took 2 h 23 min,
+most of each sign-off in the kit's extra DRC rules. `SIGNOFF_ARGS=--record` renews
 [runs/signoff.csv](runs/signoff.csv). Each stage reruns only when its inputs'
 content changes. `build/` holds every result and is never committed.
 `make doc/layout.png` redraws the picture above from the routed layout,
