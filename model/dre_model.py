@@ -42,6 +42,7 @@ OUTPUT_MIN = -2048
 # register ring
 NODE = 1
 IDENT_BASE = 0xDE00
+REVISION_LEVEL = 1      # IDENT bits [7:4], 1 from release 2.1
 ADDRESS_IDENT = 0x00
 ADDRESS_REF_LO = 0x01
 ADDRESS_REF_HI = 0x02
@@ -316,6 +317,21 @@ def gray_inverse(code):
 def trajectory_word(band, field_name, value):
     """64-bit trajectory word; field_name is 'delay', 'rate' or 'accel'."""
     return ((band & 7) << 61) | (FIELD_NAMES.index(field_name) << 59) | (value & FIELD_MASK)
+
+
+class EpochStrobe:
+    """traj_epoch as the decoder takes it from release 2.1: an epoch is an edge
+    at which the strobe is high and was low at the edge before. The level is
+    sampled at every edge, in reset too."""
+
+    def __init__(self):
+        self.previous = False
+
+    def edge(self, level, released=True):
+        """One clk_smp edge; True at an epoch."""
+        epoch = released and level and not self.previous
+        self.previous = bool(level)
+        return bool(epoch)
 
 
 class TrajectoryStage:
@@ -596,7 +612,7 @@ class RingNode:
     def read(self, address):
         band, offset = self._locate(address & 0xFF)
         if band is None:
-            return {ADDRESS_IDENT: IDENT_BASE + self.num_bands,
+            return {ADDRESS_IDENT: IDENT_BASE + 16 * REVISION_LEVEL + self.num_bands,
                     ADDRESS_REF_LO: self.ref_low,
                     ADDRESS_REF_HI: self.ref_high}.get(offset, 0)
         if offset == OFFSET_CTRL:

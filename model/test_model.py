@@ -291,9 +291,9 @@ def check_ring(node):
     expect(node.process(ring_packet(0, 0x02, 0))[1] == 0x7, "REF_HI read")
 
     # read-only and reset values
-    expect(node.process(ring_packet(0, 0x00, 0x1111)) == [0x0100, 0xDE00 + model.NUM_BANDS], "IDENT")
+    expect(node.process(ring_packet(0, 0x00, 0x1111)) == [0x0100, 0xDE10 + model.NUM_BANDS], "IDENT")
     node.process(ring_packet(1, 0x00, 0x1111))
-    expect(node.read(0x00) == 0xDE00 + model.NUM_BANDS, "IDENT written")
+    expect(node.read(0x00) == 0xDE10 + model.NUM_BANDS, "IDENT written")
     expect(node.read(0x13 + 8 * (model.NUM_BANDS - 1)) == 34953, "GAIN reset")
     node.set_counts(1, underflow=3, saturation=0x10004, traj_error=5)
     expect([node.read(0x14 + 8 + offset) for offset in range(3)] == [3, 0xFFFF, 5], "counts")
@@ -310,6 +310,24 @@ def check_ring(node):
     expect(node.cycle(1, 0x0110 + 8) == (1, 0x0110 + 8), "command word")
     expect(node.cycle(0, 0x1234) == (0, 0), "gap")
     expect(node.cycle(1, 0xEEEE) == (1, 0), "read after a gap")
+
+
+def epochs_of(strobe_class, levels, release=0):
+    """Edges that are epochs, for the strobe level at each edge and a decoder released at edge `release`."""
+    strobe = strobe_class()
+    return [edge for edge, level in enumerate(levels) if strobe.edge(level, edge >= release)]
+
+
+def check_epoch_strobe(strobe_class):
+    expect(epochs_of(strobe_class, [0, 1, 0, 0]) == [1], "single edge")
+    expect(epochs_of(strobe_class, [0, 1, 1, 0, 0]) == [1], "held for two edges")
+    expect(epochs_of(strobe_class, [0] + [1] * 9 + [0]) == [1], "held for nine edges")
+    expect(epochs_of(strobe_class, [0, 1, 0, 1, 1, 0, 1]) == [1, 3, 6], "low for one edge between")
+
+    # decoder released at edge 3
+    expect(epochs_of(strobe_class, [0, 1, 1, 1, 1, 0, 1], 3) == [6], "rising before the release")
+    expect(epochs_of(strobe_class, [0, 0, 0, 1, 1, 0], 3) == [3], "rising at the release")
+    expect(epochs_of(strobe_class, [1, 1, 1, 1, 1, 1, 0, 1], 3) == [7], "held through the reset")
 
 
 def check_gray(gray, gray_inverse):
@@ -436,10 +454,28 @@ class ModelChecks(unittest.TestCase):
         node = model.RingNode(num_bands=3)
         node.process(ring_packet(1, 0x13, 7) + ring_packet(0, 0x00, 0))
         self.assertEqual(node.gain[0], 7)
-        self.assertEqual(node.process(ring_packet(0, 0x00, 0))[1], 0xDE03)
+        self.assertEqual(node.process(ring_packet(0, 0x00, 0))[1], 0xDE13)
         node.transfer(0x0113)
         node.reset()
         self.assertEqual(node.process(ring_packet(0, 0x13, 0))[1], 34953)
+
+    def test_epoch_strobe(self):
+        check_epoch_strobe(model.EpochStrobe)
+
+        class Level(model.EpochStrobe):
+            def edge(self, level, released=True):
+                return bool(level and released)
+
+        self.assertCheckFails(check_epoch_strobe, Level)
+
+        class ResetPrevious(model.EpochStrobe):
+            def edge(self, level, released=True):
+                if not released:
+                    self.previous = False
+                    return False
+                return super().edge(level)
+
+        self.assertCheckFails(check_epoch_strobe, ResetPrevious)
 
     def test_gray(self):
         check_gray(model.gray, model.gray_inverse)

@@ -23,7 +23,8 @@ module ring_node #(
 );
 
   localparam int NODE = 1;
-  localparam logic [15:0] IDENT = 16'hDE00 + 16'(NUM_BANDS);
+  localparam int REVISION_LEVEL = 1;           // rises with every change that software can see
+  localparam logic [15:0] IDENT = 16'hDE00 + 16'(16 * REVISION_LEVEL) + 16'(NUM_BANDS);
   localparam logic [15:0] GAIN_RESET = 16'd34953;
 
   localparam logic [7:0] ADDRESS_IDENT = 8'h00;

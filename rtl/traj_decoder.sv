@@ -34,6 +34,18 @@ module traj_decoder #(
   assign word_field = traj_data[60:59];
   assign word_value = traj_data[51:0];
 
+  // EPOCH EDGE
+  // The strobe register has no reset, so a strobe that rises while the decoder is in reset is not taken when
+  // the reset ends.
+  logic strobe_previous;
+  logic epoch_edge;
+
+  always_ff @(posedge clk) begin
+    strobe_previous <= traj_epoch;
+  end
+
+  assign epoch_edge = traj_epoch && !strobe_previous;
+
   // STAGE
   logic [SLOTS-1:0]    slot_write;
   logic [SLOTS-1:0]    slot_clk;
@@ -63,7 +75,7 @@ module traj_decoder #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       staged <= '0;
-    end else if (traj_epoch) begin
+    end else if (epoch_edge) begin
       staged <= slot_write;
     end else begin
       staged <= staged | slot_write;
@@ -80,18 +92,18 @@ module traj_decoder #(
       load_rate <= '0;
       load_accel <= '0;
     end else begin
-      epoch <= traj_epoch;
+      epoch <= epoch_edge;
       for (int band = 0; band < NUM_BANDS; band++) begin
-        load_delay[band] <= traj_epoch && staged[band*FIELDS];
-        load_rate[band] <= traj_epoch && staged[band*FIELDS+1];
-        load_accel[band] <= traj_epoch && staged[band*FIELDS+2];
+        load_delay[band] <= epoch_edge && staged[band*FIELDS];
+        load_rate[band] <= epoch_edge && staged[band*FIELDS+1];
+        load_accel[band] <= epoch_edge && staged[band*FIELDS+2];
       end
     end
   end
 
   clock_gate copy_gate (
     .clk         (clk),
-    .enable      (traj_epoch),
+    .enable      (epoch_edge),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );

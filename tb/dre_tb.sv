@@ -150,7 +150,7 @@ module dre_tb;
   logic   x_checks;
   logic   direct_resets;               // scan_mode bypasses the reset synchronisers
   logic   finished;
-  logic   epochs_held;                 // traj_epoch high at every edge
+  logic   epochs_pulsed;               // traj_epoch high at every other edge
   event   limits_start;
 
   // per band output checking
@@ -184,6 +184,7 @@ module dre_tb;
   int     smp_release_edge;
   logic   traj_hold;
   int     traj_hold_edge;
+  int     epoch_left;                  // further edges of a held strobe
 
   // clk_mem reset and pass-through
   int     mem_reset_request;
@@ -330,6 +331,7 @@ module dre_tb;
     smp_release_edge = 0;
     traj_hold = 1'b0;
     traj_hold_edge = 0;
+    epoch_left = 0;
     mem_reset_request = 0;
     mem_reset_left = 0;
     pt_state = 64'h0123_4567_89AB_CDEF;
@@ -358,7 +360,7 @@ module dre_tb;
     ring_driven_expected = '0;
     ring_driven_band = 0;
     ring_driven_address = '0;
-    epochs_held = 1'b0;
+    epochs_pulsed = 1'b0;
     steady_on = 1'b0;
     steady_cycles = 0;
     same_first = 0;
@@ -652,7 +654,10 @@ module dre_tb;
           traj_hold = entry[112];
           traj_hold_edge = smp_edge + 1;
         end
-        OP_EPOCH: traj_epoch <= 1'b1;
+        OP_EPOCH: begin
+          traj_epoch <= 1'b1;
+          epoch_left = int'(entry[95:64]) - 1;
+        end
         OP_RESET: begin
           case (band)
             0: begin
@@ -780,7 +785,8 @@ module dre_tb;
       end
     end
     traj_valid <= traj_hold;
-    traj_epoch <= epochs_held;
+    traj_epoch <= epochs_pulsed ? !traj_epoch : epoch_left > 0;
+    if (epoch_left > 0) epoch_left = epoch_left - 1;
     if (!traj_hold) begin
       smp_noise = shuffle(smp_noise);
       traj_data <= smp_noise;
@@ -802,9 +808,10 @@ module dre_tb;
   // COUNT LIMITS
   // After its script, the saturation run drives one count of each band past 65,535. Band 0 underflows with no
   // playback word while its delay drifts slowly, band 1 is disabled while its acceleration pushes the rate
-  // beyond the limit, and band 2 has a far delay at the first epoch of every session. The epoch strobe is held
-  // high, so each new session of band 2 ends at its first epoch. Band 0 is disabled once its count is full to
-  // save simulation time, since its datapath would otherwise run through every restart of band 2.
+  // beyond the limit, and band 2 has a far delay at the first epoch of every session. The epoch strobe is high at
+  // every other edge, since a held strobe is one epoch, so each new session of band 2 ends at its first epoch.
+  // Band 0 is disabled once its count is full to save simulation time, since its datapath would otherwise run
+  // through every restart of band 2.
   function automatic string count_name(input logic [7:0] address);
     case (address[2:0])
       3'd4: return "UNDERFLOW";
@@ -893,7 +900,7 @@ module dre_tb;
     // every first epoch of band 2 is a trajectory error, and each pb_ready fall ends one of its sessions
     errors_from = smp_edge;
     mem_period = LIMIT_MEM_PERIOD;
-    epochs_held = 1'b1;
+    epochs_pulsed = 1'b1;
     fork
       repeat (LIMIT_ERRORS) @(negedge pb_ready[2]);
       begin
@@ -902,7 +909,7 @@ module dre_tb;
       end
     join
     @(negedge clk_smp);
-    epochs_held = 1'b0;
+    epochs_pulsed = 1'b0;
     mem_period = MEM_PERIOD;
     $display("band 2: %0d sessions ended by trajectory errors in %0d clk_smp cycles", LIMIT_ERRORS,
              smp_edge - errors_from);
