@@ -1,11 +1,11 @@
 # RTL PROOF
-# The RTL of the tree against release 1.1's RTL with ECO 1's patch. Release 1.2's commit holds both the
-# release's unpatched sources and the patch.
-RTL_PROOF_BASE ?= 630e287
-RTL_PROOF_PATCH ?= eco/eco1.patch
+# The RTL of the tree against release 2.1's, which is revision B's RTL with ECO 2's patch. Release 2.1's commit
+# holds both the unpatched sources and the patch.
+RTL_PROOF_BASE ?= 20ab2b1
+RTL_PROOF_PATCH ?= eco/eco2.patch
 RTL_PROOF_DIR ?= build/rtl-proof
 RTL_PROOF_FAULT_PATCH ?= tests/cases/wrapping_counts.patch
-RTL_PROOF_FAULT_REGISTER ?= underflow_count
+RTL_PROOF_FAULT_REGISTER ?= (underflow|saturation|traj_error)_count
 
 RP_DIR = $(abspath $(RTL_PROOF_DIR))
 RP_SOURCE = $(RP_DIR)/reference
@@ -35,7 +35,7 @@ run_rtl_job = cd "$$(realpath $(1))"; start=$$SECONDS; status=0; \
 $(RP_SOURCE)/design.json: tools/rtl_proof.mk
 	rm -rf $(RP_SOURCE)
 	mkdir -p $(RP_SOURCE)
-	git archive $(RTL_PROOF_BASE) design.json rtl model tb $(RTL_PROOF_PATCH) | tar -x -C $(RP_SOURCE)
+	git archive $(RTL_PROOF_BASE) design.json rtl model tb tests/gen_cases.py $(RTL_PROOF_PATCH) | tar -x -C $(RP_SOURCE)
 	patch -p1 -F0 -s --no-backup-if-mismatch -d $(RP_SOURCE) < $(RP_SOURCE)/$(RTL_PROOF_PATCH)
 	touch $@
 
@@ -86,7 +86,8 @@ rtl-proof: $(RP_PAIRED)/job.yaml $(RP_RESET)/job.yaml
 
 # FAULT
 # The counts of a copy of the tree's RTL wrap past 65,535 again. The paired job must refute it with a difference
-# at a count register. The reset job gave no answer on it, since a trace from reset needs 65,536 ticks.
+# at a count register. The checker lists only its first 16 differences, which fall on one count of band 0, so any
+# of the three counts is accepted. The reset job gave no answer on it, since a trace from reset needs 65,536 ticks.
 RP_FAULT_FILES = $(addprefix $(RP_FAULT)/source/,$(RTL_FILES))
 
 rtl-proof-fault: $(RP_PAIRED)/job.yaml $(RTL_PROOF_FAULT_PATCH)
