@@ -241,10 +241,13 @@ check-model-fault: check-model
 	if ( $(call compare_cases,$(MODEL_CASES),$(BUILD)/fault/cases) ); then echo "planted fault passed"; exit 1; fi
 
 early: $(BUILD)/3_place.def
-	signoff run signoff/dre.toml --early $<
+	status=0; for config in $(SIGNOFF_CONFIGS); do signoff run $$config --early $< || status=1; done; exit $$status
 
+# One folder a configuration, since a run empties its own.
 signoff-quick:
-	signoff run signoff/dre.toml --only lock,design,bench,coverage,mutants
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config --only lock,design,bench,coverage,mutants --out build/signoff/quick-$$(basename $$config .toml) \
+	    || status=1; done; exit $$status
 
 # NETLIST CHECKS
 # Equivalence, the chain flush and the four-state run take the routed layout.
@@ -255,46 +258,26 @@ include tools/verify.mk
 # The tree's RTL against release 1.1's with ECO 1's patch.
 include tools/rtl_proof.mk
 
-# A whole sign-off run took about 3 h and up to 40 GB of memory in run 14, so it stays out of CI and runs alone.
-# The own checks run first.
-# The hand-off views are built first, since sign-off compares the committed ones with them.
+# A whole sign-off run took about 2 h 20 min and up to 40 GB of memory in run 19, so it stays out of CI and
+# runs alone. The own checks run first, and the hand-off views are built before it, since sign-off compares
+# the committed ones with them. Each speed grade is signed off on the same layout by its own configuration.
+# The two runs do not fit in memory side by side, so the second starts when the first ends, whatever the first
+# gives.
 OWN_CHECKS := check-model check-model-fault check-floorplan check-floorplan-fault check-flow check-flow-fault check-skew check-skew-fault \
               check-skew-corners check-skew-corners-fault check-hold-buffers check-hold-buffers-fault \
               check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault check-views check-views-fault \
-              check-trial check-trial-fault check-spares check-spares-fault check-fingerprint check-fingerprint-fault \
+              check-trial check-trial-fault check-spares check-spares-fault check-fingerprint-fault \
               netlist-checks rtl-proof rtl-proof-fault
-# Revision B is signed off first, and ECO 2 is then signed off with its own configuration. The fix is built on
-# revision B before either run, since make handoff builds its hand-off set. The fix's own checks (about 40 min,
-# a few GB) run beside revision B's sign-off run. A sign-off run takes up to 40 GB in its first 40 min and then
-# spends about 2 h in one DRC process of the kit's extra rules. The fix's run starts after its own checks, once
-# 38 GB have stayed free for 5 min, which is in revision B's DRC tail or, failing that, when revision B's run ends.
-# This saves up to 2 h. The fix's logs are printed when both runs have ended; both runs are made whatever the
-# other one gives.
 SIGNOFF_ARGS ?=
-SIGNOFF_ECO2_ARGS ?= $(SIGNOFF_ARGS)
-SIGNOFF_FREE_GB ?= 38
-SIGNOFF_FREE_MIN ?= 5
+SIGNOFF_CONFIGS := signoff/dre.toml signoff/dre_g140.toml
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def handoff $(OWN_CHECKS)
-	status=0; mkdir -p $(ECO2); rm -f $(ECO2)/signoff-checks.result $(ECO2)/signoff-run.status; \
-	  signoff run signoff/dre.toml $(SIGNOFF_ARGS) & base=$$!; \
-	  { if $(MAKE) --no-print-directory eco2 eco2-checks > $(ECO2)/signoff-checks.log 2>&1; \
-	    then echo passed; else echo failed; fi > $(ECO2)/signoff-checks.result; \
-	    scripts/wait_memory.sh $(SIGNOFF_FREE_GB) $(SIGNOFF_FREE_MIN) $$base > $(ECO2)/signoff-wait.log 2>&1 \
-	      || tail --pid=$$base -f /dev/null; \
-	    signoff run signoff/dre_eco2.toml $(SIGNOFF_ECO2_ARGS) > $(ECO2)/signoff-run.log 2>&1; \
-	    echo $$? > $(ECO2)/signoff-run.status; } & fix=$$!; \
-	  wait $$base || status=1; wait $$fix; \
-	  cat $(ECO2)/signoff-checks.log; result=$$(cat $(ECO2)/signoff-checks.result 2>/dev/null || echo failed); \
-	  echo "ECO 2 checks $$result ($(ECO2)/signoff-checks.log)"; [ "$$result" = passed ] || status=1; \
-	  cat $(ECO2)/signoff-wait.log $(ECO2)/signoff-run.log; \
-	  [ "$$(cat $(ECO2)/signoff-run.status 2>/dev/null)" = 0 ] || status=1; \
-	  exit $$status
+	status=0; for config in $(SIGNOFF_CONFIGS); do signoff run $$config $(SIGNOFF_ARGS) || status=1; done; exit $$status
 
 ci: signoff-quick check-model check-model-fault place timing picture check-floorplan check-floorplan-fault early gds route-reports final-picture \
     check-flow check-flow-fault check-skew check-skew-fault check-hold-buffers check-hold-buffers-fault \
     handoff-dre check-skew-corners check-skew-corners-fault check-handoff-sdc check-handoff-sdc-fault \
     check-abstract check-abstract-fault check-views check-views-fault check-trial check-trial-fault \
-    check-spares check-spares-fault check-fingerprint check-fingerprint-fault netlist-checks eco2-ci
+    check-spares check-spares-fault check-fingerprint-fault netlist-checks
 
 # The README's picture is the routed layout's, reduced.
 doc/layout.png: $(BUILD)/6_final.png
@@ -628,7 +611,9 @@ check-spares-fault: $(BUILD)/6_final.def $(SPARE_REPORTS)
 
 # RELEASE FINGERPRINT
 # Digests of the routed database, the DEF and each GDS layer, with the tools and thread count that made them. A
-# metal-only fix must start from a rebuild that matches the fingerprint committed at the release.
+# metal-only fix must start from a rebuild that matches the fingerprint committed at the release. The head's
+# sources are not yet released, so no fingerprint of them is committed, and make fingerprint writes the next
+# one at the release.
 FINGERPRINT ?= signoff/dre.fingerprint
 TOOL_FINGERPRINT ?= tools/dre.fingerprint
 FINGERPRINT_TOOLS := $(BUILD)/tools.txt
@@ -678,5 +663,3 @@ check-fingerprint-fault: $(BUILD)/fingerprint.txt
 	[[ $$(grep -c "^FAIL" $(FINGERPRINT_FAULT_DIR)/moved.txt) == 1 ]]
 	grep -q "^FAIL gds layer $(FINGERPRINT_FAULT_LAYER)[ :]" $(FINGERPRINT_FAULT_DIR)/moved.txt
 
-# ECO 2
-include eco/eco2.mk

@@ -1,5 +1,9 @@
 # CLOCKS
-create_clock -name clk_smp -period 7.820 [get_ports clk_smp]
+# The speed grade's own SDC sets clk_smp_period before it reads this file.
+if {![info exists clk_smp_period]} {
+  set clk_smp_period 7.820
+}
+create_clock -name clk_smp -period $clk_smp_period [get_ports clk_smp]
 set_clock_uncertainty -setup 0.23 [get_clocks clk_smp]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_smp]
 
@@ -63,7 +67,7 @@ set_false_path -from [get_ports {scan_in[*]}]
 # RESETS
 # A reset port is asserted asynchronously and reaches only its synchroniser here, so it is bounded by its own
 # period with the hold check cut.
-set_max_delay -ignore_clock_latency 7.820 -from [get_ports rst_smp_n]
+set_max_delay -ignore_clock_latency $clk_smp_period -from [get_ports rst_smp_n]
 set_false_path -hold -from [get_ports rst_smp_n]
 set_max_delay -ignore_clock_latency 10.000 -from [get_ports rst_mem_n]
 set_false_path -hold -from [get_ports rst_mem_n]
@@ -72,14 +76,14 @@ set_false_path -hold -from [get_ports rst_ring_n]
 
 # CROSSINGS
 # The three clocks are asynchronous. Gray counts and handshakes cross through two-flop synchronisers, so each
-# crossing is bounded by the shorter period with its hold check cut.
-set_max_delay -ignore_clock_latency 7.820 -from [get_clocks clk_smp] -to [get_clocks clk_mem]
+# crossing is bounded by the shorter period with its hold check cut. clk_smp is the shorter at either grade.
+set_max_delay -ignore_clock_latency $clk_smp_period -from [get_clocks clk_smp] -to [get_clocks clk_mem]
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_mem]
-set_max_delay -ignore_clock_latency 7.820 -from [get_clocks clk_mem] -to [get_clocks clk_smp]
+set_max_delay -ignore_clock_latency $clk_smp_period -from [get_clocks clk_mem] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks clk_smp]
-set_max_delay -ignore_clock_latency 7.820 -from [get_clocks clk_smp] -to [get_clocks clk_ring]
+set_max_delay -ignore_clock_latency $clk_smp_period -from [get_clocks clk_smp] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_ring]
-set_max_delay -ignore_clock_latency 7.820 -from [get_clocks clk_ring] -to [get_clocks clk_smp]
+set_max_delay -ignore_clock_latency $clk_smp_period -from [get_clocks clk_ring] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_smp]
 set_max_delay -ignore_clock_latency 10.000 -from [get_clocks clk_mem] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks clk_ring]

@@ -15,19 +15,3 @@ dre,setup_slack_ns,0.690551
 dre,synth_cells,120667
 dre,timed_endpoints,74631
 dre,wire_length_um,5.96143e+06
-dre_eco2,bench_samples_per_clock,1
-dre_eco2,bench_steady_from_ns,5854
-dre_eco2,bench_steady_to_ns,63488
-dre_eco2,cell_area_um2,2.07742e+06
-dre_eco2,core_area_um2,5.05713e+06
-dre_eco2,die_area_um2,5.25445e+06
-dre_eco2,excepted_endpoints,61988
-dre_eco2,exceptions,40
-dre_eco2,hold_slack_ns,0.065179
-dre_eco2,max_delays_ns,57.82
-dre_eco2,period_ns,7.82
-dre_eco2,power_mw,201.376
-dre_eco2,setup_slack_ns,0.690551
-dre_eco2,synth_cells,120319
-dre_eco2,timed_endpoints,74633
-dre_eco2,wire_length_um,5.96189e+06
