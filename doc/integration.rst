@@ -6,7 +6,19 @@ freeze) with three bands, nine SRAMs and three asynchronous clocks. These
 notes give what the chip must provide around it to place, power, clock, time
 and test it. The ports and registers are specified in the interface
 specification, and the outline is derived in the implementation plan. The
-views named here are built by ``make handoff`` from the signed-off layout.
+views named here are built by ``make handoff`` at each release's own commit.
+
+Revision C, in preparation
+--------------------------
+
+The next full-layer build serves a second speed grade, with clk_smp at
+143.22 MHz (6.982 ns), beside the present 127.875 MHz, in one layout. Its
+sources carry release 2.1's function, and its ports, pins, outline and
+register map stay release 2.1's. It is not yet laid out for the grade, so
+nothing of it is handed off. The crossing figures that the interface
+specification gives in clk_smp cycles are given there for both grades. The
+chip will receive one GDS, LEF and set of Liberty models, and an SDC for each
+grade.
 
 Release 2.1
 -----------
@@ -30,10 +42,11 @@ For the chip:
 - only metal and via masks change: Metal1 to Metal5 and Via1 to Via4.
   TopVia1, TopMetal1 and every base layer (wells, active, poly, implants,
   contacts) are release 2.0's, and so are the cell list and every instance but
-  the vias of the top cell (``make eco2-masks``, ``reports/masks.rst``);
+  the vias of the top cell (``make eco2-masks`` at release 2.1's commit
+  ``20ab2b1``);
 - the LEF abstract is release 2.0's ``views/dre.lef``, byte for byte;
-- the Liberty models are rebuilt from the fixed layout and committed under
-  ``views/eco2/``. The arcs that moved are ``traj_epoch``'s setup (up to
+- the Liberty models are rebuilt from the fixed layout, committed under
+  ``views/eco2/`` at ``20ab2b1`` and under ``views/`` after it. The arcs that moved are ``traj_epoch``'s setup (up to
   +0.374 ns at the slow corner) and hold (up to +0.146 ns), because the strobe
   now passes the edge gate before its loads, and clk_ring's minimum period
   (+0.148 ns), through the IDENT read path. Every other arc moved by 0.05 ns or
@@ -43,9 +56,10 @@ For the chip:
   register (``spare_35_flop``) stays on its clk_smp chain, so the shift
   patterns of release 2.0 still shift, but the capture responses of the
   decoder's logic change and must be generated again;
-- the GDS, database, DEF, netlists, SPEF and hand-off SDC are under
-  ``build/eco2/handoff``, and the fixed layout's own fingerprint is committed
-  as ``signoff/dre_eco2.fingerprint`` for the next fix.
+- the GDS, database, DEF, netlists, SPEF and hand-off SDC are rebuilt under
+  ``build/eco2/handoff`` by ``make eco2 eco2-handoff`` at ``20ab2b1``, where
+  the fixed layout's own fingerprint is committed as
+  ``signoff/dre_eco2.fingerprint``.
 
 Release 2.0
 -----------
