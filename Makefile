@@ -663,3 +663,26 @@ check-fingerprint-fault: $(BUILD)/fingerprint.txt
 	[[ $$(grep -c "^FAIL" $(FINGERPRINT_FAULT_DIR)/moved.txt) == 1 ]]
 	grep -q "^FAIL gds layer $(FINGERPRINT_FAULT_LAYER)[ :]" $(FINGERPRINT_FAULT_DIR)/moved.txt
 
+
+# RELEASE 2.1 FOR THE SPEED-GRADE SURVEY
+# Release 2.1's routed layout and hand-off parasitics, rebuilt from its own commit in a folder of the build with
+# the release's thread count, so that its start matches the release fingerprint.
+RELEASE_21 := 20ab2b1
+RELEASE_21_DIR := build/release-2.1
+RELEASE_21_BUILD := $(RELEASE_21_DIR)/src/build/eco2
+RELEASE_21_LAYOUT := $(abspath $(RELEASE_21_BUILD))/orfs/results/ihp-sg13g2/dre/base/6_final.odb
+
+.PHONY: release-2.1 survey-release-2.1
+$(RELEASE_21_DIR)/src/Makefile:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $(RELEASE_21) | tar -x -C $(@D)
+
+release-2.1: $(RELEASE_21_DIR)/src/Makefile
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(RELEASE_21_DIR)/src eco2 eco2-handoff THREADS=8
+
+survey-release-2.1: release-2.1
+	$(MAKE) --no-print-directory survey SURVEY_LAYOUT=$(RELEASE_21_LAYOUT) SURVEY_SPEF_DIR=$(RELEASE_21_BUILD)/handoff/spef \
+	  SURVEY_OUT=$(BUILD)/survey-release-2.1
+
+include scripts/survey.mk

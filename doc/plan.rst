@@ -524,3 +524,230 @@ bench. Revision B's RTL was proved equal to release 1.1's RTL with ECO 1's
 patch applied (``runs/rtl-proof.rst``). Nothing else in the RTL changed, and the
 outline, pins and macro places stay those of release 1.2.
 
+
+Speed grade 140
+---------------
+
+Revision C is closed with clk_smp at 6.982 ns (143.22 MHz, 140 x 1.023 MHz)
+and signed off on one layout at both grades. It keeps revision B's outline,
+pins, macro places, clocks, modes, scan and spare cells, and release 2.1's
+function. clk_mem and clk_ring keep their periods, port delays keep their
+values in ns, and the crossings with clk_smp are bounded at 6.982 ns
+(``constraints/func_g140.sdc``). Latency stays 22 cycles and no stage is
+added, so every change below stays inside the present pipeline stages.
+
+Where the period goes
+~~~~~~~~~~~~~~~~~~~~~
+
+Run 22 timed release 2.1's routed layout with each grade's constraints, one
+session for each mode and corner, with the hand-off parasitics and the 5%
+derates, and sorted every endpoint by unit and class
+(``scripts/grade_survey.py``). A recurrence is a path that starts and ends in
+the same register group of a unit. WNS is the worst slack of the class, failing
+or not, at the slow corner in mode ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 7.820 ns: failing, WNS
+     - 6.982 ns: failing, WNS, TNS
+     - 6.982 ns: under +0.1 ns
+   * - datapath stage
+     - 0, +0.646
+     - 6, -0.192, -0.369
+     - 53
+   * - recurrence
+     - 0, +0.926
+     - 0, +0.088, 0.0
+     - 1
+   * - SRAM read
+     - 0, +1.157
+     - 0, +0.319, 0.0
+     - 0
+   * - SRAM address
+     - 0, +3.687
+     - 0, +2.849, 0.0
+     - 0
+   * - port
+     - 0, +1.494
+     - 0, +0.656, 0.0
+     - 0
+   * - clock-gate enable
+     - 0, +0.921
+     - 0, +0.083, 0.0
+     - 1
+   * - crossing
+     - 0, +6.176
+     - 0, +5.338, 0.0
+     - 0
+   * - reset recovery
+     - 0, +1.171
+     - 0, +0.333, 0.0
+     - 0
+
+All six failing endpoints are band 2's complex multiply. Hold does not depend on
+the period and holds at both corners (+0.060 ns fast), the fast corner keeps
++1.842 ns of setup, and shift mode keeps +10.094 ns. The margins are thin,
+however. 55 endpoints are under +0.1 ns and 208 under +0.2 ns, failing ones
+included, and revision C is placed and routed again. We aim for +0.1 ns or more
+in every class on release 2.1's layout, and +0.5 ns on the read path.
+
+Changes by path
+~~~~~~~~~~~~~~~
+
+Slacks are at 6.982 ns on release 2.1's layout, and area is counted with
+registers at the size of their scan twin (68.9 um2) and ``sg13g2_mux2_1`` at
+18.1 um2. The expected figures are estimates until revision C's first synthesis
+and placement report them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (class, unit)
+     - Now
+     - Change
+     - Area (um2)
+     - Expected
+   * - complex multiply, ``y_channel``, ``cosine`` and ``sine`` to ``w_i`` and
+       ``w_q`` (datapath, rotator)
+     - -0.192
+     - y's sign bits registered once for each product, cosine and sine
+       registered twice (one copy for each output). Radix-4 Booth digits of
+       cosine and sine, with one compressor tree and one final adder for each
+       output, only if the stage is still short
+     - 6,620 (96 registers)
+     - about +0.4
+   * - phase product, ``ratio`` to ``product_byte0`` to ``product_byte3``
+       (datapath, rotator)
+     - +0.028
+     - ratio registered twice in the band, each copy feeding half of each
+       product's rows
+     - 6,620 (96 registers)
+     - about +0.25
+   * - validity, ``first_2`` to ``lead_clamped``, ``place_clamped`` and
+       ``gap`` (datapath, tracker)
+     - +0.016
+     - ``first_2`` registered four times, one copy for each select group, and
+       the 19-bit clamp decided from the upper part and the low part's carry
+       beside the adder
+     - 620 (9 registers) and a little logic
+     - about +0.3
+   * - rate step, ``rate`` to ``rate`` and ``accel`` to ``rate`` (recurrence
+       and datapath, integrator)
+     - +0.088, +0.049
+     - the limit tests of the sum (its upper part equal to that of +RMAX or
+       -RMAX) taken from the operands beside the adder, since A + B + c = K
+       needs no carry, so the loop ends in the select
+     - about 6,000
+     - about +0.3
+   * - Horner step 2, ``mu_pipe`` to ``floor2`` (datapath, Farrow)
+     - +0.062
+     - that step's mu tap registered once for each channel
+     - 3,310 (48 registers)
+     - about +0.25
+   * - slot clock gates, ``traj_data`` and ``traj_valid`` to the slot gates'
+       enables (clock-gate enable, decoder)
+     - +0.083
+     - band and field decoded once, one-hot, and combined for each slot, so
+       no port bit drives more than a few gates; the port buffers of these
+       inputs sized from the path
+     - none
+     - about +0.3
+   * - strobe, ``traj_epoch`` to the copy clock gate's enable (clock-gate
+       enable, decoder)
+     - +0.295
+     - enable from ``traj_epoch`` alone, copies held (below)
+     - 8,490 (468 hold multiplexers)
+     - about +0.7
+   * - read data, ``B_DOUT`` to the capture registers (SRAM read, aligner)
+     - +0.319
+     - ``B_CLK`` lead 1.25 ns at the slow corner (skew schedule, section Speed
+       grade 140), no RTL change
+     - none
+     - +0.50
+
+In the complex multiply's worst path, ``y_channel[0][19]`` takes 0.71 ns to
+drive 96 fF, three inverters on its fanout take 1.22 ns, and the first product
+gate, an ``a22oi_1`` driving 56 fF, takes 0.82 ns. Copies of the register remove
+most of the first two, and sizing the gate most of the third. The cosine and
+sine paths carry the same kind of buffering (1.19 ns on one cosine register in
+run 11). Paths between +0.1 and +0.3 ns (the gain products, the rest of the
+tracker and Farrow) are left to synthesis and repair, whose settings are derived
+from the failing paths, and are judged again at revision C's first placement.
+
+Copy clock gate
+~~~~~~~~~~~~~~~
+
+In release 2.1 the copy clock gate's enable is ``traj_epoch &&
+!strobe_previous``. On the layout the edge detection sits on spare cells, so the
+strobe passes the input buffer, a repair inverter, the spare inverter, NAND2 and
+``buf_4``, another inverter and a buffer, 1.25 ns from the pin. The gate is
+clocked 1.13 ns after the edge, about 1 ns ahead of the registers, so it has the
+least time of any strobe user. The port path keeps +0.295 ns at 6.982 ns with
+the derates, and +1.133 ns at 7.820 ns.
+
+In revision C the gate's enable is ``traj_epoch`` alone. Each copy register
+takes its own value again when ``strobe_previous`` is high, and the stage value
+otherwise, so the copies still load only at an epoch (a held strobe opens the
+gate at every edge but changes no copy). The edge detection then feeds only
+register D pins (the stage clear, the nine load enables and ``epoch``), whose
+clock arrives about 1 ns after the gate's. The hold cells that the fast corner
+asks for on the strobe go on the branches to those D pins, never on the net that
+the gate shares. A second gate in series, enabled by ``!strobe_previous``, would
+hold the copies without the 468 multiplexers (8,490 um2), at the cost of two
+gates in the copies' clock path. We take the multiplexers unless the area is
+needed. The copies pair register for register with release 2.1's, so the
+comparison of revision C's RTL with release 2.1's proves the change.
+
+Area
+~~~~
+
+The floorplan check holds starting utilization, the scan netlist's cell area
+plus the SRAMs over the core, to 0.65 within 0.01.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - core
+     - 2519.52 x 2007.18 um
+     - 5,057,130 um2
+   * - SRAM
+     - 9 x 685.49 x 219.77 um
+     - 1,355,851 um2
+   * - ceiling of the scan netlist
+     - 0.66 x 5,057,130 - 1,355,851
+     - 1,981,855 um2
+   * - revision B's scan netlist
+     - measured, utilization 0.650
+     - 1,932,416 um2
+   * - room to the ceiling
+     - 1,981,855 - 1,932,416
+     - 49,439 um2, 2.56%
+   * - budget
+     - 2.5% of 1,932,416
+     - 48,300 um2, utilization 0.660
+   * - changes above
+     - table
+     - about 31,700 um2, utilization 0.656
+
+This leaves about 16,600 um2 for Booth trees and for what synthesis itself adds.
+Savings are counted first, and any growth past the budget is recovered in the
+RTL. Revision B already places at 0.670 with spares and had one Metal4 edge over
+capacity in global routing (run 15), so cells that repair adds land on a full
+core.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+With every change in, release 2.1's layout would keep about +0.25 ns on the
+datapath paths above at 6.982 ns, +0.3 ns on the recurrences and slot gates,
++0.7 ns on the copy gate and +0.5 ns on the read path, with the clk_smp
+insertion delay at about 2.36 ns of its 3.0 ns and the port B address paths at
+about +2.65 ns. Hold is not moved by the period, and the longer ``B_CLK`` lead
+takes about 0.08 ns of the read data's +1.730 ns of hold at the fast corner.
+None of this is built yet. Revision C's first synthesis and placement give the
+first measured figures, and the survey is run again on its routed layout.

@@ -140,3 +140,59 @@ layout give every lead within 0.013 ns of these figures.
    2, 0, A_CLK, 1.007, +0.107, 0.631, +0.081, 0.429, +0.029
    2, 1, A_CLK, 1.000, +0.100, 0.626, +0.076, 0.426, +0.026
    2, 2, A_CLK, 0.989, +0.089, 0.617, +0.067, 0.422, +0.022
+
+Speed grade 140
+---------------
+
+Revision C serves both grades with one layout, so it has one tree and one
+schedule. A bank may read on two consecutive clk_smp edges, and the macro
+gives one data access per cycle and no shorter cycle. Its derated read access
+must therefore fit in the period whatever the lead, since a lead moves the
+capture edge but not the macro's own cycle. The lead then gives the read path
+its margin, as at 127.875 MHz.
+
+Run 22 timed release 2.1's routed layout at both periods with the hand-off
+parasitics and the 5% derates. The kit's slow Liberty gives ``B_CLK`` to
+``B_DOUT`` 6.446 to 6.864 ns over its table. On the routed read paths (``B_CLK``
+slews up to 0.21 ns, ``B_DOUT`` loads up to 13 fF) the access is at most 6.640
+ns, or 6.973 ns derated, which fits 6.982 ns by 9 ps. The table's slowest entry
+(0.60 ns of clock slew and 64 fF) would not fit, so revision C must keep the
+``B_CLK`` slews and the ``B_DOUT`` loads no larger than release 2.1's, with each
+capture register beside its macro's data pins.
+
+.. list-table:: Read path at the slow corner, release 2.1's layout (run 22)
+   :header-rows: 1
+
+   * - Figure
+     - 127.875 MHz (7.820 ns)
+     - 143.22 MHz (6.982 ns)
+   * - Period less the derated access of the timed paths
+     - 0.847 ns
+     - 0.009 ns
+   * - Period less Liberty's slowest access, derated (7.208 ns)
+     - 0.612 ns
+     - -0.226 ns
+   * - Read WNS with release 2.1's ``B_CLK`` lead (1.055 ns)
+     - +1.157 ns
+     - +0.319 ns
+   * - ``B_CLK`` lead for about 0.5 ns of read margin
+     - 1.00 ns (the target above)
+     - 1.25 ns
+   * - clk_smp insertion delay (limit 3.0 ns)
+     - 2.167 ns
+     - about 2.36 ns
+   * - Port B address and enable WNS
+     - +3.687 ns
+     - about +2.65 ns
+   * - Read data hold at the fast corner
+     - +1.730 ns
+     - about +1.65 ns
+
+The extra lead at 6.982 ns is (0.5 - 0.319) / 0.95 = 0.19 ns, since the capture
+registers' clock is derated early. It is made as now, with root buffers on the
+register tree, so the insertion delay and the address paths move by the same
+amount and the fast corner by about 0.42 times it. The last four rows of the
+6.982 ns column are estimates on release 2.1's tree, not timed. The scheduled
+leads above stay release 2.1's until revision C's first tree is measured. The
+``B_CLK`` target at the slow corner then becomes 1.25 ns, and the typical and
+fast targets are taken from that tree.
