@@ -46,9 +46,10 @@ For the chip:
   ``20ab2b1``);
 - the LEF abstract is release 2.0's ``views/dre.lef``, byte for byte;
 - the Liberty models are rebuilt from the fixed layout, committed under
-  ``views/eco2/`` at ``20ab2b1`` and under ``views/`` after it. The arcs that moved are ``traj_epoch``'s setup (up to
-  +0.374 ns at the slow corner) and hold (up to +0.146 ns), because the strobe
-  now passes the edge gate before its loads, and clk_ring's minimum period
+  ``views/eco2/`` at ``20ab2b1`` and under ``views/`` after it. The arcs that
+  moved are ``traj_epoch``'s setup (up to +0.374 ns at the slow corner) and
+  hold (up to +0.146 ns), because the strobe now passes the edge gate before
+  its loads, and clk_ring's minimum period
   (+0.148 ns), through the IDENT read path. Every other arc moved by 0.05 ns or
   less, from the coupling of the new wires (``traj_data[3]`` setup -0.050 ns).
   The chip must time release 2.1 with these models;

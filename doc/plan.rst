@@ -411,7 +411,8 @@ database edit is ``eco/metal_fix.tcl``, which release 2.1 first used:
 - a gate whose setup or fast-corner hold slack, from placement estimates, falls
   below ``ECO_MIN_SLACK`` (0 ns unless given) moves to the next nearest of up
   to four other spares of its kind, and the edit stops if none of them holds
-  the slack (``make eco2-slack-fault`` asks 0.3 ns and sees it stop);
+  the slack (release 2.1's ``make eco2-slack-fault`` asks 0.3 ns and sees it
+  stop);
 - loads move from their old net to the new one, dead gates stay in place, and no
   cell is added, removed, moved or resized, which the script confirms against
   the start before it writes;
@@ -424,6 +425,10 @@ database edit is ``eco/metal_fix.tcl``, which release 2.1 first used:
 
 Metal fix 1: release 2.1
 ------------------------
+
+This section describes release 2.1 as built at its commit ``20ab2b1``, where
+its stage, patch and checks live. From commit ``eb00e31`` the head carries the
+change in its sources, and the stage has left the head (run 20).
 
 Release 2.1 changes two things that software can see (interface
 specification, sections Trajectory and Register ring): an epoch is the rising
