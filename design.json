@@ -65,18 +65,18 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=resets",
-      "+test=disable",
-      "+test=jumps",
-      "+test=wraps",
-      "+test=delaywrap",
-      "+test=saturation",
-      "+test=underflow",
-      "+test=ring",
-      "+test=doppler",
-      "+test=testmode"
+      "+test=workload +vectors=tests/cases/",
+      "+test=latency +vectors=tests/cases/",
+      "+test=resets +vectors=tests/cases/",
+      "+test=disable +vectors=tests/cases/",
+      "+test=jumps +vectors=tests/cases/",
+      "+test=wraps +vectors=tests/cases/",
+      "+test=delaywrap +vectors=tests/cases/",
+      "+test=saturation +vectors=tests/cases/",
+      "+test=underflow +vectors=tests/cases/",
+      "+test=ring +vectors=tests/cases/",
+      "+test=doppler +vectors=tests/cases/",
+      "+test=testmode +vectors=tests/cases/"
     ]
   },
   "spec": "doc/interface.rst",

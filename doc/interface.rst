@@ -18,7 +18,7 @@ Clocks and resets
      - Period
      - Domain
    * - ``clk_smp``
-     - 7.820 ns (127.875 MHz)
+     - 7.820 ns (127.875 MHz), or 6.982 ns (143.22 MHz) in speed grade 140
      - trajectory, SRAM reads, datapath, band outputs
    * - ``clk_mem``
      - 10.000 ns
@@ -27,7 +27,9 @@ Clocks and resets
      - 40.000 ns
      - register ring
 
-The three clocks are asynchronous to each other. Each domain has its own
+The three clocks are asynchronous to each other. Both speed grades have the
+same function and latency in clk_smp cycles. Where a time crosses from one
+domain to another, it is given for each grade under Crossing times. Each domain has its own
 active-low reset (``rst_smp_n``, ``rst_mem_n``, ``rst_ring_n``). A reset is
 asserted asynchronously and released synchronously inside the block. All three
 clocks must run while any reset is asserted, and a reset must be held for at
@@ -147,14 +149,15 @@ Playback stream and buffer
 --------------------------
 
 Each band owns three 512 x 32 two-port SRAMs, 1536 words or 6144 samples
-(48 us at 127.875 MHz). Word w is written to bank ``w mod 3`` at address
+(48 us at 127.875 MHz, 42.9 us at 143.22 MHz). Word w is written to bank ``w mod 3`` at address
 ``(w div 3) mod 512``. Both domains count words modulo 3072 and samples modulo
 12,288, so the mapping is the same on both sides of every wrap.
 
 ``pb_ready`` is high when the band is enabled, its session runs (see Sessions)
 and the buffer has room. The buffer has room for word W when W lies less than
 1504 words ahead of the reader's published tail as the writer sees it, which
-keeps a guard of 32 words behind the tail. The first word accepted in a session
+keeps a guard of 32 words behind the tail. The writer's view follows the tail
+with the delay that Crossing times gives. The first word accepted in a session
 is word 0.
 
 The reader publishes its tail, the oldest word its window still needs, but never
@@ -290,7 +293,7 @@ Output sample k of a band is valid when all of these hold:
   epoch in this session;
 - ``m - 2 >= 0`` (the window does not lie before stream sample 0);
 - the newest word of the window, ``floor((m+3)/4)``, is below the written count
-  that the reader has seen;
+  that the reader has seen (Crossing times gives when a word enters it);
 - the oldest word of the window, ``floor((m-2)/4)``, is no more than 24 words
   behind the reader's published tail (the 32-word guard less 8 words for the
   crossing's round trip).
@@ -455,16 +458,22 @@ counts. Either side ends it on its own reset, when the band is disabled, or on a
 trajectory error, and the other side then ends it too. A new session then starts
 by itself.
 
-- ``pb_ready`` is low from at most 12 clk_mem cycles after the session ends
-  until the new session runs. The first word accepted in the new session is
-  word 0 of the stream.
-- ``dac_valid`` is low from at most 12 clk_smp cycles after the session ends
-  until the output of the new session's first epoch.
+- ``pb_ready`` is low from shortly after the session ends until the new
+  session runs. The first word accepted in the new session is word 0 of the
+  stream.
+- ``dac_valid`` is low from shortly after the session ends until the output of
+  the new session's first epoch.
 - A reset pulse of any width, on either domain, ends the session on both.
+
+Crossing times gives both delays and the time a new session takes to start.
 
 A playback source restarts its stream after it has seen ``pb_ready`` low
 following a reset, a disable or a trajectory error. A word offered during that
-time may be accepted into the ending session and is then discarded.
+time may be accepted into the ending session and is then discarded. After a
+disable, only a low that comes once the disable has reached clk_mem counts,
+because a low before it can be the buffer's room. The source must therefore
+wait for the time that Crossing times gives for a disable before it takes
+``pb_ready`` low as the session's end.
 
 Reset of one domain alone
 -------------------------
@@ -488,8 +497,8 @@ Reset of one domain alone
    * - ``rst_ring_n``
      - ring registers to their reset values (every band disabled),
        ``ring_out_valid`` low. The copies of the constants in clk_smp and
-       clk_mem return to the reset values through a synchronised clear, within
-       6 cycles of their clock, so every session ends.
+       clk_mem return to the reset values through a synchronised clear (see
+       Crossing times), so every session ends.
 
 A domain's reset ends when its synchroniser releases it, just after the second
 edge of its clock after the port rises. An input port accepts no transfer while
@@ -606,9 +615,10 @@ L is 0 up to release 2.0, which reads 0xDE03, and 1 from release 2.1.
 The counts are 16-bit and are cleared by ``rst_smp_n``. From release 1.2 (ECO
 1) a count that has reached 65,535 stays there, whatever events follow, until
 ``rst_smp_n`` clears it. Up to release 1.1 the counts wrap around to 0, so an
-underflow of more than 65,535 samples (512.5 us) reads as its remainder. The
-ring reads a copy that is refreshed continuously and is never more than 2 us
-old. A ``rst_ring_n`` clears the copy until its next refresh.
+underflow of more than 65,535 samples (512.5 us at 127.875 MHz) reads as its
+remainder. The ring reads a copy that is refreshed continuously, and whose age
+Crossing times bounds. A ``rst_ring_n`` clears the copy until its next
+refresh.
 
 Constants
 ---------
@@ -617,9 +627,80 @@ A write to REF_HI, CTRL, RATIO_HI or GAIN sends the committed set of constants
 to clk_smp and clk_mem. The enable takes effect in each domain as it arrives.
 REF, RATIO and GAIN take effect at the first epoch after they arrive in clk_smp,
 so a ratio never applies half old and half new, and the carrier phase does not
-step between epochs. A constant written at least 2 us before an epoch applies at
-that epoch. One written less than 2 us before may apply at that epoch or the
-next.
+step between epochs. A constant that the node takes early enough before an
+epoch (see Crossing times) applies at that epoch. One taken later may apply at
+that epoch or the next.
+
+Crossing times
+--------------
+
+These times cross from one clock domain to another, so their length in clk_smp
+cycles depends on the speed grade. They hold with ``clk_mem`` at
+10.000 ns and ``clk_ring`` at 40.000 ns, and each bound allows a two-flop
+synchroniser to resolve one edge late. A figure given in cycles of another
+clock is counted in the clock that receives the event, and is the same at both
+grades. A bench must take its allowances from the periods that it runs at.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Counted from
+     - 7.820 ns
+     - 6.982 ns
+   * - a word is in the written count that the reader uses (Validity and
+       underflow)
+     - the last clk_smp edge before the clk_mem edge that takes the word
+     - edges 5 to 7
+     - edges 5 to 7
+   * - ``pb_ready`` follows a move of the published tail (buffer room)
+     - the clk_smp edge at which the tail moves
+     - at most 8 cycles
+     - at most 9 cycles
+   * - an enable is in force in clk_smp
+     - the clk_ring edge at which the node takes the CTRL data word
+     - at most 30 cycles
+     - at most 32 cycles
+   * - ``pb_ready`` is low after a disable (260 ns)
+     - the same edge
+     - at most 34 cycles
+     - at most 38 cycles
+   * - a constant applies at an epoch if the node takes it this early (2 us)
+     - the epoch
+     - 256 cycles before
+     - 287 cycles before
+   * - a new session runs in clk_smp
+     - the later of the enable's arrival and the old session's end on both
+       sides
+     - at most 49 cycles
+     - at most 53 cycles
+   * - ``pb_ready`` is low after a session ends in clk_smp or by ``rst_ring_n``
+     - the end, or the edge at which ``rst_ring_n`` falls
+     - at most 12 clk_mem cycles
+     - at most 12 clk_mem cycles
+   * - ``dac_valid`` is low after a session ends in clk_mem or by ``rst_ring_n``
+     - the same
+     - at most 12 clk_smp cycles
+     - at most 12 clk_smp cycles
+   * - the constants' copies are cleared by ``rst_ring_n``
+     - the edge at which ``rst_ring_n`` falls
+     - at most 6 cycles of their clock
+     - at most 6 cycles of their clock
+   * - age of the count copy that the ring reads (2 us)
+     - the count in clk_smp
+     - at most 256 cycles
+     - at most 287 cycles
+
+The writer's rest of 24 clk_mem cycles after every session is part of the
+session start. It also keeps ``pb_ready`` low for at least that long after a
+session ends, so a source that waits for a disable as given above still sees
+the low. The count copy is refreshed far more often than its bound asks, at
+most 359 ns (46 cycles) and 355 ns (51 cycles) behind the counts.
+
+The guard figures (1504, 32 and 24 words) are counted in words and hold at
+both grades. The tail moves at most one word a clk_smp cycle, and the writer
+sees it only after the crossing, so a slower crossing only leaves the writer
+further behind the reader.
 
 Order where requests meet
 -------------------------

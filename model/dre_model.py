@@ -1,3 +1,4 @@
+import math
 from dataclasses import dataclass
 
 
@@ -64,6 +65,82 @@ GRAY_OFFSET = 512
 
 # port latency, epoch strobe to sample 0
 LATENCY = 22
+
+# clock periods of the 127.875 MHz grade (ns)
+SMP_PERIOD = 7.820
+MEM_PERIOD = 10.0
+RING_PERIOD = 40.0
+
+# session and constant timing
+WRITER_REST = 24         # clk_mem cycles a writer rests after a session before it arms
+SESSION_END = 12         # own-clock cycles until pb_ready or dac_valid is low after a session ends
+CLEAR_CYCLES = 6         # own-clock cycles until a ring reset has cleared the constants' copies
+CONSTANT_LAND_NS = 2000  # a constant written this long before an epoch applies at it
+COPY_AGE_NS = 2000       # the count copy that the ring reads is never older
+
+
+@dataclass(frozen=True)
+class Clocks:
+    """Clock periods in ns, and the times that the crossings take at them.
+    Each bound allows a two-flop synchroniser to resolve one edge late and
+    the receiving clock any phase."""
+
+    smp: float = SMP_PERIOD
+    mem: float = MEM_PERIOD
+    ring: float = RING_PERIOD
+
+    def cycles(self, nanoseconds):
+        """Whole clk_smp cycles that cover a time."""
+        return math.ceil(round(nanoseconds / self.smp, 6))
+
+    def cycles_within(self, nanoseconds):
+        """Whole clk_smp cycles that fit in a time."""
+        return math.floor(round(nanoseconds / self.smp, 6))
+
+    def word_seen(self):
+        """(first, last) clk_smp edge at which the reader's written count
+        holds a word, counted from the last clk_smp edge before the clk_mem
+        edge that takes it. The writer publishes the count two clk_mem edges
+        after that edge, and two synchroniser edges and the reader's count
+        register follow."""
+        published = self.cycles_within(2 * self.mem)
+        return published + 3, published + 5
+
+    def tail_seen(self):
+        """clk_smp cycles from a move of the reader's tail until pb_ready
+        follows it: the published tail register, two synchroniser edges, the
+        writer's tail register and pb_ready."""
+        return self.cycles(self.smp + 5 * self.mem)
+
+    def transfer_start(self, period):
+        """ns from the clk_ring edge at which the node takes a constant to the
+        request that carries it, when the transfer before it has just left
+        for a domain of the given period: its acknowledge returns through
+        two clk_ring flops and the request leaves at the next clk_ring edge."""
+        return 4 * period + 4 * self.ring
+
+    def enable_smp(self):
+        """clk_smp cycles from the clk_ring edge at which the node takes a
+        CTRL data word to the band's enable register in clk_smp."""
+        return self.cycles(self.transfer_start(self.smp) + 5 * self.smp)
+
+    def disable_mem(self):
+        """ns from the clk_ring edge at which the node takes a CTRL data word
+        that clears the enable to pb_ready low: the copy in clk_mem, the
+        writer's enable register, its session state and pb_ready."""
+        return self.transfer_start(self.mem) + 6 * self.mem
+
+    def session_start(self):
+        """clk_smp cycles from a session's end on both sides, or the enable's
+        arrival, to the new session running in clk_smp: the writer's rest,
+        then the arm, request and answer, each through two flops."""
+        return self.cycles((WRITER_REST + 6) * self.mem + 10 * self.smp)
+
+    def copy_age(self):
+        """ns by which the ring's count copy can lag the counts: a refresh
+        waits for the acknowledge of the last one, and its snapshot then
+        crosses to clk_ring."""
+        return 8 * self.ring + 5 * self.smp
 
 
 def signed(value, bits):

@@ -351,6 +351,31 @@ def check_unpacking(unpack_sample, unpack_word):
     expect(unpack_word(0x04030201) == [1, 2, 3, 4], "sample 0 in bits 7:0")
 
 
+def check_crossings(clocks, steps=400):
+    """The written count's and the tail's crossing times from edge timing, over the phases of clk_mem against
+    clk_smp, with the synchroniser resolving at its first or second edge."""
+    smp, mem = clocks.smp, clocks.mem
+    seen = set()
+    lags = set()
+    for step in range(steps):
+        for late in (0, 1):
+            # a word taken at a clk_mem edge inside clk_smp cycle 0 is published two clk_mem edges later
+            taken = smp * (step + 0.5) / steps
+            published = taken + 2 * mem
+            captured = math.floor(published / smp) + 1 + late
+            seen.add(captured + 2)
+
+            # the tail moves at clk_smp edge 0, its published copy one edge later, and clk_mem samples it
+            sampled = mem * (step + 0.5) / steps
+            while sampled <= smp:
+                sampled += mem
+            ready = sampled + (late + 3) * mem
+            lags.add(math.ceil(ready / smp))
+    expect((min(seen), max(seen)) == clocks.word_seen(),
+           f"word seen at edges {min(seen)} to {max(seen)}, given as {clocks.word_seen()}")
+    expect(max(lags) == clocks.tail_seen(), f"tail seen after {max(lags)} cycles, given as {clocks.tail_seen()}")
+
+
 class ModelChecks(unittest.TestCase):
 
     def assertCheckFails(self, check, *arguments):
@@ -491,6 +516,19 @@ class ModelChecks(unittest.TestCase):
         self.assertCheckFails(check_unpacking, swapped, model.unpack_word)
         self.assertEqual(model.words_to_stream(model.stream_to_words([1, 2, 3, 4, 5])),
                          [1, 2, 3, 4, 5, 0, 0, 0])
+
+    def test_crossings(self):
+        for period in (model.SMP_PERIOD, 6.982, 6.516):
+            check_crossings(model.Clocks(period))
+
+        class ReleaseRatio(model.Clocks):
+            def word_seen(self):
+                return 5, 7
+
+            def tail_seen(self):
+                return 8
+
+        self.assertCheckFails(check_crossings, ReleaseRatio(6.982))
 
     def test_epoch_keeps_unstaged_fields_integrating(self):
         integrator = model.Integrator()

@@ -18,14 +18,14 @@ module dre_tb;
   localparam int LIMIT_REF = 1000;
   localparam int LIMIT_ERRORS = 65600;
   localparam int LIMIT_UNDERFLOWS = 70000;      // clk_smp cycles before band 0 is disabled
-  localparam int LIMIT_CYCLES = 1300000;        // watchdog allowance
-  localparam real COPY_AGE_NS = 2000.0;
+  localparam real COPY_AGE_NS = 2000.0;         // the count copy that the ring reads is never older
   localparam real MEM_PERIOD = 10.0;
+  localparam real RING_PERIOD = 40.0;
   // While the errors are driven, clk_mem runs at 2.4 ns as a bench device, not an operating point. Each error
-  // restarts the session, and the writer rests 24 clk_mem cycles, so a restart takes 47 clk_smp cycles at 10 ns
-  // and 17 at 2.4 ns. The simulation costs about the same for every clock edge, and a restart takes the fewest
-  // edges of both clocks near 2.4 ns. The half period stays a multiple of 20 ps, so clk_mem edges keep clear of
-  // the other clocks.
+  // restarts the session, and the writer rests 24 clk_mem cycles, so with clk_smp at 7.82 ns a restart takes 47
+  // clk_smp cycles at 10 ns and 17 at 2.4 ns. The simulation costs about the same for every clock edge, and a
+  // restart takes the fewest edges of both clocks near 2.4 ns. The half period stays a multiple of 20 ps, so
+  // clk_mem edges keep clear of the other clocks.
   localparam real LIMIT_MEM_PERIOD = 2.4;
 
   // script operations
@@ -71,11 +71,8 @@ module dre_tb;
   localparam int NEED_EITHER = 1;
   localparam int NEED_VALID = 2;
 
-  // The read decision for the output of edge r is taken at edge r - 19. A word accepted after edge j
-  // reaches it no sooner than edge j + 3 (publication and a two-flop crossing) and surely by edge j + 10.
+  // The read decision for the output of edge r is taken at edge r - 19.
   localparam int DECISION = 19;
-  localparam int SEEN_EARLIEST = 3;
-  localparam int SEEN_LATEST = 10;
 
   // DUT PORTS
   logic                    clk_smp;
@@ -137,9 +134,19 @@ module dre_tb;
   logic [47:0]  golden [0:GOLDEN_DEPTH-1];       // {kind, m, I, Q}
   logic [31:0]  sources [0:SOURCES*SOURCE_WORDS-1];
   logic [31:0]  patterns [0:SESSION_WORDS-1];
+  logic [31:0]  clock_ps [0:2];                 // periods that the vectors were made for
   string        test_name;
+  string        vectors;
   real          smp_period;
   real          mem_period;
+
+  // CROSSING ALLOWANCES
+  // Derived from the periods at the start of the run, in clk_smp cycles unless named otherwise.
+  int     seen_earliest;               // a word accepted after edge j reaches the read decision from edge j + this
+  int     seen_latest;                 // and surely by edge j + this
+  int     restart_wait;                // clk_mem cycles for an end in clk_smp or clk_ring to reach the writer
+  real    disable_landed_ns;           // from a CTRL data word on the ring to pb_ready low
+  int     limit_cycles;                // watchdog allowance of the count limits
 
   // RUN STATE
   int     error_count;
@@ -175,8 +182,8 @@ module dre_tb;
   int     stream_index [NUM_BANDS];
   int     stream_source [NUM_BANDS];
   int     stream_limit [NUM_BANDS];
-  int     restart_wait [NUM_BANDS];
-  logic   restart_low_seen [NUM_BANDS];
+  int     restart_left [NUM_BANDS];
+  realtime control_landed [NUM_BANDS]; // the last CTRL write has surely reached clk_mem
   int     accepted_edge [NUM_BANDS][SESSION_WORDS];
 
   // clk_smp reset and trajectory port
@@ -249,6 +256,14 @@ module dre_tb;
     if (error_count >= ERROR_LIMIT) finish_run();
   endtask
 
+  // A run that cannot start ends at once with its reason.
+  task automatic stop_run(input string message);
+    $display("%s", message);
+    $display("BENCH FAIL");
+    $error("%s", message);
+    $finish;
+  endtask
+
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
@@ -319,8 +334,8 @@ module dre_tb;
       stream_index[band] = 0;
       stream_source[band] = band;
       stream_limit[band] = -1;
-      restart_wait[band] = 0;
-      restart_low_seen[band] = 1'b1;
+      restart_left[band] = 0;
+      control_landed[band] = 0.0;
       for (int slot = 0; slot < HISTORY; slot++) begin
         history_valid[band][slot] = 1'b0;
         history_data[band][slot] = '0;
@@ -377,19 +392,49 @@ module dre_tb;
     spin_sum = 0;
     for (int index = 0; index < SCRIPT_DEPTH; index++) script[index] = '0;
 
-    // vectors of the run
+    // vectors of the run, made for the periods it runs at
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    $readmemh({"tests/cases/", test_name, "_script.hex"}, script);
-    $readmemh({"tests/cases/", test_name, "_golden.hex"}, golden);
-    $readmemh("tests/cases/sources.hex", sources);
-    for (int word = 0; word < SESSION_WORDS; word++) patterns[word] = '0;
-    $readmemh("tests/cases/patterns.hex", patterns);
-    if (script[0][127:120] == OP_END && script[0][159:128] == 0) begin
-      $display("no script for run %s", test_name);
-      $display("BENCH FAIL");
-      $error("no script for run %s", test_name);
-      $finish;
+    if (!$value$plusargs("vectors=%s", vectors)) vectors = "tests/cases/";
+    if (vectors.len() > 0 && vectors.substr(vectors.len() - 1, vectors.len() - 1) != "/") vectors = {vectors, "/"};
+    for (int index = 0; index < 3; index++) clock_ps[index] = '0;
+    $readmemh({vectors, "clocks.hex"}, clock_ps);
+    smp_period = real'(clock_ps[0]) / 1000.0;
+    void'($value$plusargs("period_ns=%f", smp_period));
+    $display("clk_smp period %0.3f ns, vectors %s", smp_period, vectors);
+    if (clock_ps[0] == 0 || clock_ps[1] == 0 || clock_ps[2] == 0) begin
+      stop_run($sformatf("no clock periods in %sclocks.hex", vectors));
+    end else if ($rtoi(smp_period * 1000.0 + 0.5) != clock_ps[0] || clock_ps[1] != $rtoi(MEM_PERIOD * 1000.0 + 0.5)
+                 || clock_ps[2] != $rtoi(RING_PERIOD * 1000.0 + 0.5)) begin
+      stop_run({$sformatf("vectors in %s were made for clk_smp %0.3f ns, clk_mem %0.3f ns and clk_ring %0.3f ns, ",
+                          vectors, clock_ps[0] / 1000.0, clock_ps[1] / 1000.0, clock_ps[2] / 1000.0),
+                $sformatf("and the bench runs them at %0.3f, %0.3f and %0.3f ns", smp_period, MEM_PERIOD,
+                          RING_PERIOD)});
+    end else begin
+      $readmemh({vectors, test_name, "_script.hex"}, script);
+      $readmemh({vectors, test_name, "_golden.hex"}, golden);
+      $readmemh({vectors, "sources.hex"}, sources);
+      for (int word = 0; word < SESSION_WORDS; word++) patterns[word] = '0;
+      $readmemh({vectors, "patterns.hex"}, patterns);
+      if (script[0][127:120] == OP_END && script[0][159:128] == 0)
+        stop_run($sformatf("no script for run %s", test_name));
     end
+
+    // The writer publishes a word's count two clk_mem edges after it takes it, and two synchroniser edges and
+    // the reader's count register follow. The window allows two edges before and three after that.
+    seen_earliest = $rtoi($floor(2.0 * MEM_PERIOD / smp_period + 1.0e-6)) + 1;
+    seen_latest = $rtoi($floor(2.0 * MEM_PERIOD / smp_period + 1.0e-6)) + 8;
+
+    // A reader's end or a ring reset reaches the writer within three clk_smp cycles or one clk_ring cycle and
+    // six clk_mem cycles. A disable may wait for the acknowledge of the constant transfer under way, then
+    // crosses and is registered three times in clk_mem.
+    restart_wait = $rtoi($ceil((RING_PERIOD > 3.0 * smp_period ? RING_PERIOD : 3.0 * smp_period) / MEM_PERIOD)) + 6;
+    disable_landed_ns = 5.0 * RING_PERIOD + 10.0 * MEM_PERIOD;
+
+    // Each error of the count limits restarts band 2: the writer's rest and the session handshake take about
+    // 34 clk_mem cycles at the bench's fast clk_mem, and the reader about 13 clk_smp cycles with the next
+    // epoch. The copy waits and the count reads come on top.
+    limit_cycles = LIMIT_ERRORS * (13 + $rtoi($ceil(34.0 * LIMIT_MEM_PERIOD / smp_period)))
+                 + $rtoi($ceil((4.0 * COPY_AGE_NS + 64.0 * RING_PERIOD) / smp_period));
 
     // every reset is asserted from the start and released by its own domain
     rst_smp_n = 1'b0;
@@ -403,8 +448,6 @@ module dre_tb;
   // CLOCKS
   // The phase offsets are not multiples of 20 ps, so no two clocks ever rise together.
   initial begin
-    smp_period = 7.82;
-    if ($value$plusargs("period_ns=%f", smp_period)) $display("clk_smp period %0.3f ns", smp_period);
     #1;
     forever #(smp_period / 2.0) clk_smp = ~clk_smp;
   end
@@ -417,7 +460,7 @@ module dre_tb;
 
   initial begin
     #1.237;
-    forever #20.0 clk_ring = ~clk_ring;
+    forever #(RING_PERIOD / 2.0) clk_ring = ~clk_ring;
   end
 
   // WATCHDOG
@@ -428,7 +471,7 @@ module dre_tb;
     for (int index = 0; index < SCRIPT_DEPTH; index++) begin
       if (script[index][127:120] == OP_END && script[index][159:128] > limit) limit = int'(script[index][159:128]);
     end
-    if (test_name == "saturation") limit = limit + LIMIT_CYCLES;
+    if (test_name == "saturation") limit = limit + limit_cycles;
     #((limit + 2000) * smp_period);
     $display("MISMATCH %s: watchdog, the run did not end by clk_smp cycle %0d", test_name, limit + 2000);
     $display("BENCH FAIL");
@@ -488,8 +531,8 @@ module dre_tb;
         need = NEED_INVALID;
       end else begin
         edge_seen = accepted_edge[band][newest];
-        if (registered - DECISION < edge_seen + SEEN_EARLIEST) need = NEED_INVALID;
-        else if (registered - DECISION >= edge_seen + SEEN_LATEST) need = NEED_VALID;
+        if (registered - DECISION < edge_seen + seen_earliest) need = NEED_INVALID;
+        else if (registered - DECISION >= edge_seen + seen_latest) need = NEED_VALID;
         else need = NEED_EITHER;
       end
     end
@@ -615,6 +658,21 @@ module dre_tb;
     if (lowest != 1.0) fail($sformatf("lowest samples per clock %.6f in the steady window", lowest));
   endtask
 
+  // band whose CTRL register a queued packet writes, or -1
+  function automatic int control_band(input logic [15:0] command, input logic lone);
+    if (lone || !command[15] || command[11:8] != 4'd1 || command[7:0] < 8'h10 || command[2:0] != 3'd0) return -1;
+    if (int'(command[7:3]) - 2 >= NUM_BANDS) return -1;
+    return int'(command[7:3]) - 2;
+  endfunction
+
+  // a CTRL write of the band waits in the ring queue
+  function automatic logic control_queued(input int band);
+    for (int index = queue_head; index < queue_tail; index++) begin
+      if (control_band(queue_command[index % RING_QUEUE], queue_lone[index % RING_QUEUE]) == band) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic queue_ring(input logic [159:0] entry);
     int slot;
     slot = queue_tail % RING_QUEUE;
@@ -682,8 +740,7 @@ module dre_tb;
             end
             STREAM_RESTART: begin
               stream_mode[band] = STREAM_RESTART;
-              restart_wait[band] = 24;
-              restart_low_seen[band] = 1'b0;
+              restart_left[band] = restart_wait;
             end
             STREAM_SOURCE: stream_source[band] = int'(entry[95:64]);
             default: begin
@@ -870,6 +927,22 @@ module dre_tb;
     repeat (12) @(negedge clk_smp);
   endtask
 
+  // rises of pb_ready[1] while its enable is watched
+  logic ready_watch;
+  logic ready_before;
+  int   ready_rises;
+
+  initial begin
+    ready_watch = 1'b0;
+    ready_before = 1'b0;
+    ready_rises = 0;
+  end
+
+  always @(posedge clk_mem) begin
+    if (ready_watch && pb_ready[1] === 1'b1 && !ready_before) ready_rises = ready_rises + 1;
+    ready_before = pb_ready[1] === 1'b1;
+  end
+
   initial begin : count_limits
     int start;
     int errors_from;
@@ -924,6 +997,18 @@ module dre_tb;
     @(negedge clk_smp);
     read_counts(1'b0);
     $display("edge %0d: count limits done in %0d clk_smp cycles", smp_edge, smp_edge - start);
+
+    // With the fast clk_mem, an enable reaches the writer before the reader, which the operating clocks never
+    // give. The band must still start one session only: pb_ready rises once and stays high, with no word offered.
+    mem_period = LIMIT_MEM_PERIOD;
+    ready_watch = 1'b1;
+    queue_packet(1'b1, 8'h18, 16'd1, RING_PASS, '0, 1);
+    wait_ring();
+    #(8.0 * RING_PERIOD + 30.0 * LIMIT_MEM_PERIOD + 10.0 * smp_period);
+    if (ready_rises != 1 || pb_ready[1] !== 1'b1)
+      fail($sformatf("band 1: pb_ready rose %0d times after an enable and is now %b", ready_rises, pb_ready[1]));
+    else
+      $display("band 1: one session after an enable that reached clk_mem first");
     finish_run();
   end
 
@@ -959,11 +1044,13 @@ module dre_tb;
       if (stream_mode[band] == STREAM_RESTART) stream_mode[band] = STREAM_RUN;
     end
 
-    // other restarts wait for the session to end on this side
+    // Other restarts wait for the session to end on this side. Only a pb_ready low that comes once the end has
+    // surely reached the writer counts, since a low before it may be the buffer's room, and words taken then go
+    // to the ending session.
     if (stream_mode[band] == STREAM_RESTART) begin
-      if (pb_ready[band] === 1'b0) restart_low_seen[band] = 1'b1;
-      if (restart_wait[band] > 0) restart_wait[band] = restart_wait[band] - 1;
-      if (restart_wait[band] == 0 && restart_low_seen[band]) begin
+      if (restart_left[band] > 0) begin
+        restart_left[band] = restart_left[band] - 1;
+      end else if (pb_ready[band] === 1'b0 && !control_queued(band) && $realtime >= control_landed[band]) begin
         stream_mode[band] = STREAM_RUN;
         stream_index[band] = 0;
         tail_bound[band] = 0;
@@ -1065,6 +1152,7 @@ module dre_tb;
 
   task automatic drive_ring(input logic resetting, input logic releasing);
     int   slot;
+    int   band;
     logic held;
     slot = queue_head % RING_QUEUE;
     ring_noise = shuffle(ring_noise);
@@ -1093,6 +1181,8 @@ module dre_tb;
       ring_gap_left = ring_gap_left - 1;
       if (ring_gap_left == 0) ring_phase = 2;
     end else if (ring_phase == 2) begin
+      band = control_band(queue_command[slot], 1'b0);
+      if (band >= 0) control_landed[band] = $realtime + disable_landed_ns;
       ring_in_valid <= 1'b1;
       ring_in_data <= queue_data[slot];
       ring_driven_mode = queue_mode[slot];
