@@ -222,23 +222,29 @@ check-hold-buffers-fault: $(BUILD)/6_final.def
 	sed -E 's/^( *)- rebuffer([0-9]+) /\1- hold9\2 /' $< > $(BUILD)/fault/hold_buffers.def
 	if python3 scripts/hold_buffers.py --def $(BUILD)/fault/hold_buffers.def; then echo "planted fault passed"; exit 1; fi
 
-# The model's self-checks, and the committed vectors against a fresh run of their generator.
+# The model's self-checks, and each grade's committed vectors against a fresh run of their generator at the
+# grade's clk_smp period.
 MODEL_CASES := $(BUILD)/cases
+MODEL_GRADES := tests/cases:7.820 tests/cases_g140:6.982
 compare_cases = for file in $(1)/*.hex; do cmp $$file $(2)/$$(basename $$file) || exit 1; done
 
 check-model:
 	python3 model/test_model.py
 	rm -rf $(MODEL_CASES)
-	mkdir -p $(MODEL_CASES)
-	GEN_CASES_DIR=$(MODEL_CASES) python3 tests/gen_cases.py > $(BUILD)/gen_cases.log
-	$(call compare_cases,$(MODEL_CASES),tests/cases)
+	for grade in $(MODEL_GRADES); do \
+	  folder=$${grade%%:*}; period=$${grade##*:}; made=$(MODEL_CASES)/$$(basename $$folder); \
+	  mkdir -p $$made; \
+	  python3 tests/gen_cases.py --smp $$period --out $$made > $$made.log || { tail -20 $$made.log; exit 1; }; \
+	  [[ $$(ls $$made | wc -l) == $$(ls $$folder/*.hex | wc -l) ]] || { echo "$$folder holds other vectors"; exit 1; }; \
+	  $(call compare_cases,$$made,$$folder); \
+	done
 
 check-model-fault: check-model
 	rm -rf $(BUILD)/fault/cases
 	mkdir -p $(BUILD)/fault/cases
 	cp tests/cases/*.hex $(BUILD)/fault/cases/
 	sed -i '2s/^./f/' $(BUILD)/fault/cases/wraps_golden.hex
-	if ( $(call compare_cases,$(MODEL_CASES),$(BUILD)/fault/cases) ); then echo "planted fault passed"; exit 1; fi
+	if ( $(call compare_cases,$(MODEL_CASES)/cases,$(BUILD)/fault/cases) ); then echo "planted fault passed"; exit 1; fi
 
 early: $(BUILD)/3_place.def
 	status=0; for config in $(SIGNOFF_CONFIGS); do signoff run $$config --early $< || status=1; done; exit $$status
@@ -254,8 +260,11 @@ signoff-quick:
 VERIFY_LAYOUT = $(BUILD)/6_final.def
 include tools/verify.mk
 
+# BENCH GRADE CHECK
+include tools/bench.mk
+
 # RTL PROOF
-# The tree's RTL against release 1.1's with ECO 1's patch.
+# The tree's RTL against release 2.1's, which is revision B's with ECO 2's patch.
 include tools/rtl_proof.mk
 
 # A whole sign-off run took about 2 h 20 min and up to 40 GB of memory in run 19, so it stays out of CI and
@@ -263,7 +272,7 @@ include tools/rtl_proof.mk
 # the committed ones with them. Each speed grade is signed off on the same layout by its own configuration.
 # The two runs do not fit in memory side by side, so the second starts when the first ends, whatever the first
 # gives.
-OWN_CHECKS := check-model check-model-fault check-floorplan check-floorplan-fault check-flow check-flow-fault check-skew check-skew-fault \
+OWN_CHECKS := check-model check-model-fault check-bench-grade-fault check-floorplan check-floorplan-fault check-flow check-flow-fault check-skew check-skew-fault \
               check-skew-corners check-skew-corners-fault check-hold-buffers check-hold-buffers-fault \
               check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault check-views check-views-fault \
               check-trial check-trial-fault check-spares check-spares-fault check-fingerprint-fault \
@@ -273,7 +282,7 @@ SIGNOFF_CONFIGS := signoff/dre.toml signoff/dre_g140.toml
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def handoff $(OWN_CHECKS)
 	status=0; for config in $(SIGNOFF_CONFIGS); do signoff run $$config $(SIGNOFF_ARGS) || status=1; done; exit $$status
 
-ci: signoff-quick check-model check-model-fault place timing picture check-floorplan check-floorplan-fault early gds route-reports final-picture \
+ci: signoff-quick check-model check-model-fault check-bench-grade-fault place timing picture check-floorplan check-floorplan-fault early gds route-reports final-picture \
     check-flow check-flow-fault check-skew check-skew-fault check-hold-buffers check-hold-buffers-fault \
     handoff-dre check-skew-corners check-skew-corners-fault check-handoff-sdc check-handoff-sdc-fault \
     check-abstract check-abstract-fault check-views check-views-fault check-trial check-trial-fault \

@@ -295,3 +295,71 @@ timing budgets.
      - IDENT's bits 7 to 4 are a revision level that rises with every change
        that software can see and never goes down
      - bench read of IDENT (0xDE13)
+
+Speed grade review
+------------------
+
+The plan's section on the speed grade was read by one reader who had only the
+requirements and the plan, working cases in operation, at the SRAM's and the
+ports' limits and against the budgets. The section was first written for
+153.45 MHz (6.516 ns). R31 moved it to 143.22 MHz (6.982 ns), and the rows
+below give the later findings with the figures of that grade. Revision C's
+closure is a later job, so several rows name a run that is still to be made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R31. At 6.516 ns a bank that reads on two consecutive edges is handed
+       the next edge 6.516 ns after the last, while its data follows ``B_CLK``
+       by 6.62 ns (6.95 ns derated). The macro gives one access per cycle, and
+       its Liberty checks only a 0.4 ns pulse width, so sign-off would pass it.
+     - serious
+     - the grade is 140 x 1.023 MHz (6.982 ns), which holds the derated
+       access. A faster grade needs banks that never read on consecutive
+       edges, a later revision of the read architecture
+     - run 22: the routed read paths' access is 6.640 ns, 6.973 ns derated,
+       which fits 6.982 ns by 9 ps, while the Liberty's slowest entry
+       (7.208 ns) does not, so revision C keeps release 2.1's ``B_CLK`` slews
+       and ``B_DOUT`` loads. The read path keeps +0.319 ns with the present
+       lead and needs 1.25 ns of lead for 0.5 ns (skew schedule, section Speed
+       grade 140). Sign-off timing of the read paths at the slow corner is
+       revision C's closure run
+   * - R32. The strobe's path to the copy clock gate's enable fails first at
+       the faster grade, and a survey of revision B's layout, which has no
+       edge detection, would not see it.
+     - serious
+     - the survey times release 2.1's routed layout. In revision C the gate's
+       enable is ``traj_epoch`` alone and the copies hold their value unless
+       the strobe was low at the edge before, with hold cells on the branches
+       to the D pins
+     - run 22, timed as sign-off times it: +0.295 ns at 6.982 ns and
+       +1.133 ns at 7.820 ns (run 17's +1.158 ns was derated too, but read
+       the SDC before the parasitics). Revision C's change and its sign-off
+       slack at the gate are the closure's (plan, section Speed grade 140)
+   * - R33. The plan's 5% area allowance puts starting utilization at 0.669,
+       which fails the floorplan check's 0.65 within 0.01.
+     - serious
+     - growth of the scan netlist is held to 2.5% (48,300 um2, utilization
+       0.660), savings are counted first, and the rest is recovered in the
+       RTL
+     - the plan's area table (run 22's changes take about 31,700 um2, an
+       estimate). The floorplan check and the global-route overflow report on
+       revision C's first synthesis are the closure's
+   * - R34. If the 127.875 MHz vectors had to stay release 2.1's byte for byte
+       while a design fault changed the RTL, the locked bench would fail at
+       that grade.
+     - serious
+     - the vectors stay release 2.1's only while no design fault is found.
+       Otherwise both grades' vectors are made again from the fixed model,
+       every difference is listed, and IDENT's level rises
+     - run 21: every miss at 6.982 ns (``wraps``, ``underflow``) and at
+       6.516 ns (``saturation``) was the bench's or the generator's. The
+       period-aware generator writes every vector file of ``tests/cases/``
+       byte for byte as release 2.1's, beside a new file of the periods, and
+       IDENT stays 0xDE13. ``make check-model`` compares both grades' vectors
+       with the generator's output

@@ -193,6 +193,47 @@ line it does not know and on a set with a report missing:
    survey: .../fault/func_g140_slow_1p08V_125C.rpt:61541: line not understood: arival clk_smp 11888 2.073 2.167
    survey: .../fault/missing.rpt: report missing
 
+The head's layout at 6.982 ns
+-----------------------------
+
+We then ran ``make survey`` on the head's own layout of run 20, which carries
+the edge detection in its RTL and was closed at 7.820 ns. It gives a broader
+picture than release 2.1's layout. The failing clock-gate enable is a slot
+gate of the decoder fed from ``traj_data[59]`` (-0.311 ns), the plan's slot
+clock gates row. The strobe's path to the copy clock gate's enable keeps
++0.242 ns at 6.982 ns (+1.080 ns at 7.820 ns), with the edge detection placed
+from the RTL rather than on spares.
+
+.. code-block:: text
+
+   func slow_1p08V_125C 6.982           sdc constraints/func_g140.sdc    setup  216 failing WNS  -0.433 TNS  -27.815  hold    0 failing WNS   0.236
+   func slow_1p08V_125C 7.820           sdc constraints/func.sdc         setup    0 failing WNS   0.405 TNS    0.000  hold    0 failing WNS   0.236
+
+.. list-table:: Head's layout, setup at the slow corner, 6.982 ns (ns)
+   :header-rows: 1
+
+   * - Class
+     - Failing, WNS, TNS
+   * - datapath stage
+     - 204, -0.433, -26.508
+   * - recurrence
+     - 10, -0.201, -0.958
+   * - SRAM read
+     - 0, +0.344, 0.0
+   * - port
+     - 1, -0.038, -0.038
+   * - clock-gate enable
+     - 1, -0.311, -0.311
+   * - crossing
+     - 0, +5.152, 0.0
+
+The failing datapath paths lie in all three rotators (-0.433, -0.354 and
+-0.315 ns), the Farrow filters of bands 1 and 2, and the integrator and
+tracker of band 0. The classes are those of the plan's table, so its changes
+stand. The head's layout keeps 0.24 ns less at 7.820 ns than release 2.1's,
+which shows how much a fresh placement moves these paths, and so why the plan
+aims at +0.1 ns or more on release 2.1's layout.
+
 Not run or not checked
 ----------------------
 

@@ -168,3 +168,27 @@ the clock that binds. Area is the standard-cell area without the SRAMs.
      - 0
      - 0 (router and KLayout)
      - 2.077
+   * - `20 <20-eco2-in-sources.rst>`_ ECO 2 in the sources, RTL proof, head laid out at 127.875 MHz
+     - GDS, hand-off, own checks
+     - +0.589 (flow)
+     - 0.0
+     - +0.077 (func and shift, fast, flow)
+     - 0
+     - 0 (router)
+     - 2.071
+   * - `21 <21-bench-grades.rst>`_ bench, model and vectors at both clk_smp grades
+     - bench, coverage and mutants at both grades, 12 of 12 runs each
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `22 <22-grade140-survey.rst>`_ grade 140 survey of release 2.1's layout
+     - timing of release 2.1's routed layout at both grades
+     - -0.192 at 6.982 (+0.646 at 7.820, survey)
+     - -0.369 (0.0 at 7.820)
+     - +0.060 (func and shift, fast)
+     - not run
+     - not run
+     - 2.077 (release 2.1's)
