@@ -44,15 +44,15 @@ will serve the test set's present model at 127.875 MHz and its next one at
   six endpoints of band 2's complex multiply (-0.192 ns) and keeps +0.295 ns
   on the strobe's path to the copy clock gate. The SRAM's derated access fits
   6.982 ns by 9 ps. The head's own layout, closed at 127.875 MHz, misses
-  6.982 ns by 0.433 ns on 216 endpoints, mostly in the rotators (run 22). The plan's section Speed grade 140 gives the
-  changes proposed for each class, within the present stages and 2.5% of
-  area; none of them is built.
+  6.982 ns by 0.433 ns on 216 endpoints, mostly in the rotators (run 22).
+  The plan's section Speed grade 140 gives the changes proposed for each
+  class, within the present stages and 2.5% of area. None of them is built.
 
 | Target | Limit | Release 2.1, signed off (runs 16, 19) | Head at 127.875 MHz, flow (run 20) | Grade 140 on release 2.1's layout (run 22) |
 |---|---|---|---|---|
 | Setup, clk_smp and clk_mem, slow corner | 0.23 / 0.30 ns uncertainty, 5% OCV | +0.691 ns worst | +0.589 ns (flow) | -0.192 ns, 6 endpoints; strobe to copy gate +0.295 ns |
 | Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.065 ns worst (fast) | +0.077 ns (flow) | +0.060 ns (survey parasitics) |
-| Insertion delay | 3.0 ns | 2.04 ns (slow) | not measured | 2.17 ns now, about 2.36 ns with the lead grade 140 needs |
+| Insertion delay | 3.0 ns | 2.04 ns (slow) | not measured | 2.17 ns (survey), about 2.36 ns with the lead that grade 140 needs |
 | Skew outside the scheduled offsets | 0.6 ns a domain | 0.17 ns | skew check passed | not run |
 | SRAM clock offsets | within 150 ps of the skew schedule | all 18 pins at every sign-off corner (own check) | skew checks passed | `B_CLK` lead 1.25 ns needed for 0.5 ns of read margin |
 | SRAM access, slow, derated, against the period | one access a cycle | 0.847 ns to spare | not measured | 0.009 ns to spare |
@@ -60,26 +60,26 @@ will serve the test set's present model at 127.875 MHz and its next one at
 | Placed cells | about 110,000 | 136,191; 120,676 standard cells synthesized | 120,328 synthesized | release 2.1's layout |
 | Hold-buffer area | under 2% of cell area | 0.33% (own check) | 0.50% (own check) | release 2.1's layout |
 | Static IR drop | 3% a rail | 0.158% at the assumed feed points | not run | not run |
-| Throughput | 1 sample a clock a band | 1.000 (bench `workload`) | 1.000 at both grades (run 21) | bench of run 21 |
-| Epoch-to-output latency | at most 24 clk_smp cycles | 22 (bench `latency`) | 22 at both grades (run 21) | bench of run 21 |
+| Throughput | 1 sample a clock a band | 1.000 (bench `workload`) | 1.000 (run 21) | 1.000 at 6.982 ns (run 21) |
+| Epoch-to-output latency | at most 24 clk_smp cycles | 22 (bench `latency`) | 22 (run 21) | 22 at 6.982 ns (run 21) |
 | DRC, LVS, antennas, router | none | none | router 0; KLayout DRC and LVS not run | not run |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% / 99.3%; 28 of 30 and 19 of 20 | 99.9% / 99.3%; 28 of 30 and 19 of 20 at each grade (run 21) | bench of run 21 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% / 99.3%; 28 of 30 and 19 of 20 | 99.9% / 99.3%; 28 of 30 and 19 of 20 (run 21) | the same at 6.982 ns (run 21) |
 
 Open and thin, as the records give them: revision C is not laid out or
 signed off for either grade, and its views (`views/`) are still release
 2.1's, so sign-off's `rebuilt` check fails on the head's layout until they
-are renewed at its closure (`signoff/pending`); the survey's margins at 6.982 ns are thin (55
-endpoints under +0.1 ns) and the SRAM's access leaves 9 ps, which holds only
+are renewed at its closure (`signoff/pending`); the survey's margins at
+6.982 ns are thin (55 endpoints under +0.1 ns) and the SRAM's access leaves
+9 ps, which holds only
 while revision C keeps release 2.1's `B_CLK` slews and `B_DOUT` loads; the
 figures after the proposed changes are estimates; the release-edge epoch and
 the copy clock gate's enable cannot be seen at the ports and rest on the
-equivalence proof; hold at the fast corner is thin on input ports; mutants 14, 15 and 100
-survive the bench at both grades (mutant 15 is caught by the own four-state
-check);
-the count case runs clk_mem at 2.4 ns for most of its cycles, a bench device
-that the bench record describes; the IR figure rests on the chip grid's feed
-points that the integration notes require; and no chip-level DRC or LVS of a
-merged layout has been run (run 12).
+equivalence proof; hold at the fast corner is thin on input ports; mutants
+14, 15 and 100 survive the bench at both grades (mutant 15 is caught by the
+own four-state check); the count case runs clk_mem at 2.4 ns for most of its
+cycles, a bench device that the bench record describes; the IR figure rests
+on the chip grid's feed points that the integration notes require; and no
+chip-level DRC or LVS of a merged layout has been run (run 12).
 
 Five bands synthesized to 3.28 mm2 of scan-netlist cells, which puts the die at
 8.8 mm2, so the block is built with `NUM_BANDS` = 3 (run 01). Every figure above
