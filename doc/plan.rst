@@ -512,9 +512,9 @@ utilization and 1.25:1 this gives the frozen outline:
 The frozen netlist has 120,649 standard cells as synthesized (the SRAMs not
 counted) and 135,888 placed cells after scan, clock trees, repair and hold
 buffers (run 08). That is the planned size of the three-band block. The
-requirements estimate about 110,000 placed cells for the block, and the
-limits' cell count of 220,000 is a ceiling at twice that estimate, against
-which synthesis may reach 1.5 times.
+requirements estimate about 110,000 placed cells for the block. The limits
+give that figure as the planned size, and synthesis may reach 1.5 times it,
+165,000 cells.
 
 The flow keeps this outline whatever a later netlist would ask for, and reports
 the size that the netlist would derive beside it. A later RTL change needs a
