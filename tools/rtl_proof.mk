@@ -1,8 +1,11 @@
 # RTL PROOF
-# The RTL of the tree against release 2.1's, which is revision B's RTL with ECO 2's patch. Release 2.1's commit
-# holds both the unpatched sources and the patch.
+# The RTL of the tree against release 2.1's, which is revision B's RTL with ECO 2's patch, with revision C's
+# changes applied to it. Release 2.1's commit holds both the unpatched sources and ECO 2's patch. Revision C's
+# patch is in the tree, written by diff -ru from release 2.1's patched rtl/ to the tree's, with the dates taken
+# off its header lines.
 RTL_PROOF_BASE ?= 20ab2b1
 RTL_PROOF_PATCH ?= eco/eco2.patch
+RTL_PROOF_CHANGES ?= tests/cases/count_crossing.patch
 RTL_PROOF_DIR ?= build/rtl-proof
 RTL_PROOF_FAULT_PATCH ?= tests/cases/wrapping_counts.patch
 RTL_PROOF_FAULT_REGISTER ?= (underflow|saturation|traj_error)_count
@@ -32,11 +35,12 @@ run_rtl_job = cd "$$(realpath $(1))"; start=$$SECONDS; status=0; \
 # REFERENCE SOURCES
 # The whole patch must apply without fuzz, so the model and bench it touches are extracted too. git archive
 # gives the files the commit's time, so the stamp is touched to keep it newer than this file.
-$(RP_SOURCE)/design.json: tools/rtl_proof.mk
+$(RP_SOURCE)/design.json: tools/rtl_proof.mk $(RTL_PROOF_CHANGES)
 	rm -rf $(RP_SOURCE)
 	mkdir -p $(RP_SOURCE)
 	git archive $(RTL_PROOF_BASE) design.json rtl model tb tests/gen_cases.py $(RTL_PROOF_PATCH) | tar -x -C $(RP_SOURCE)
 	patch -p1 -F0 -s --no-backup-if-mismatch -d $(RP_SOURCE) < $(RP_SOURCE)/$(RTL_PROOF_PATCH)
+	patch -p1 -F0 -s --no-backup-if-mismatch -d $(RP_SOURCE) < $(RTL_PROOF_CHANGES)
 	touch $@
 
 RP_FILE_LIST = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
@@ -72,7 +76,7 @@ $(RP_DIR)/%/job.yaml: tools/eqcheck/rtl_%.yaml.in $(RP_INPUTS)/ref.v $(RP_INPUTS
 rtl-proof: $(RP_PAIRED)/job.yaml $(RP_RESET)/job.yaml
 	$(call run_rtl_job,$(RP_PAIRED))
 	$(call run_rtl_job,$(RP_RESET))
-	{ echo "reference: $$(git rev-parse --short $(RTL_PROOF_BASE)) rtl with $(RTL_PROOF_PATCH)"; \
+	{ echo "reference: $$(git rev-parse --short $(RTL_PROOF_BASE)) rtl with $(RTL_PROOF_PATCH) and $(RTL_PROOF_CHANGES)"; \
 	  echo "candidate: $$(git rev-parse --short HEAD) rtl$$([ -z "$$(git status --porcelain -- rtl design.json)" ] || echo ', with local changes')"; \
 	  for job in $(RP_PAIRED) $(RP_RESET); do \
 	    echo "$$(basename $$job): exit $$(cat $$job/status) after $$(cat $$job/seconds) s"; \
