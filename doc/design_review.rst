@@ -294,7 +294,7 @@ timing budgets.
      - minor
      - IDENT's bits 7 to 4 are a revision level that rises with every change
        that software can see and never goes down
-     - bench read of IDENT (0xDE13)
+     - bench read of IDENT (0xDE13 in release 2.1, 0xDE23 from revision C)
 
 Speed grade review
 ------------------
@@ -358,8 +358,10 @@ closure is a later job, so several rows name a run that is still to be made.
        Otherwise both grades' vectors are made again from the fixed model,
        every difference is listed, and IDENT's level rises
      - run 21: every miss at 6.982 ns (``wraps``, ``underflow``) and at
-       6.516 ns (``saturation``) was the bench's or the generator's. The
-       period-aware generator writes every vector file of ``tests/cases/``
-       byte for byte as release 2.1's, beside a new file of the periods, and
-       IDENT stays 0xDE13. ``make check-model`` compares both grades' vectors
-       with the generator's output
+       6.516 ns (``saturation``) was the bench's or the generator's, and the
+       period-aware generator wrote release 2.1's vectors byte for byte. Run
+       23 fixed a design fault, the count copy in a clk_smp reset, so both
+       grades' vectors were made again from the fixed model, IDENT rose to
+       0xDE23, and the run lists every difference from release 2.1's vectors.
+       ``make check-model`` compares both grades' vectors with the
+       generator's output

@@ -13,12 +13,23 @@ Revision C, in preparation
 
 The next full-layer build serves a second speed grade, with clk_smp at
 143.22 MHz (6.982 ns), beside the present 127.875 MHz, in one layout. Its
-sources carry release 2.1's function, and its ports, pins, outline and
-register map stay release 2.1's. It is not yet laid out for the grade, so
-nothing of it is handed off. The crossing figures that the interface
-specification gives in clk_smp cycles are given there for both grades. The
-chip will receive one GDS, LEF and set of Liberty models, and an SDC for each
-grade.
+ports, pins, outline and register map stay release 2.1's. It is not yet laid
+out for the grade, so nothing of it is handed off. The crossing figures that
+the interface specification gives in clk_smp cycles are given there for both
+grades. The chip will receive one GDS, LEF and set of Liberty models, and an
+SDC for each grade.
+
+Its function is release 2.1's with one fix that software can see, so IDENT
+reads 0xDE23 (revision level 2):
+
+- the ring's copy of the status counts is refreshed while ``rst_smp_n`` is
+  asserted, so a count read during that reset returns 0 once the copy's age
+  bound has passed (interface specification, section Register ring);
+- releases 1.0 to 2.1 carry the fault. There, in about one reset in five, the
+  copy keeps the counts from before a ``rst_smp_n`` until one refresh after
+  the reset ends, and a refresh that is in flight when the reset falls can
+  load a torn value. Software that reads the counts during a clk_smp reset
+  must ignore them on those releases (IDENT 0xDE03 and 0xDE13).
 
 Release 2.1
 -----------

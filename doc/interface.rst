@@ -556,7 +556,7 @@ nodes pass unchanged.
      - IDENT
      - R
      - 0xDE00 + 16L + B
-     - identification, 0xDE13 as built from release 2.1
+     - identification, 0xDE23 as built from revision C
    * - 0x01
      - REF_LO
      - RW
@@ -609,16 +609,20 @@ returns the value written to it, committed or not.
 
 IDENT holds B in bits ``[3:0]`` and the revision level L in bits ``[7:4]``. L
 rises with every change that software can see and never goes down, on a later
-base-layer revision too, so software can tell the epoch rule from IDENT alone.
-L is 0 up to release 2.0, which reads 0xDE03, and 1 from release 2.1.
+base-layer revision too, so software can tell the epoch rule and the count
+copy's behaviour in a reset from IDENT alone. L is 0 up to release 2.0, which
+reads 0xDE03, 1 in release 2.1 and 2 from revision C.
 
 The counts are 16-bit and are cleared by ``rst_smp_n``. From release 1.2 (ECO
 1) a count that has reached 65,535 stays there, whatever events follow, until
 ``rst_smp_n`` clears it. Up to release 1.1 the counts wrap around to 0, so an
 underflow of more than 65,535 samples (512.5 us at 127.875 MHz) reads as its
 remainder. The ring reads a copy that is refreshed continuously, and whose age
-Crossing times bounds. A ``rst_ring_n`` clears the copy until its next
-refresh.
+Crossing times bounds. The refresh goes on while ``rst_smp_n`` is asserted, so
+a read during that reset returns the cleared counts once the bound has passed.
+Up to L = 1 a ``rst_smp_n`` could stop the refresh for its whole length, and
+reads then returned the counts from before the reset until one refresh after
+it ended. A ``rst_ring_n`` clears the copy until its next refresh.
 
 Constants
 ---------

@@ -43,7 +43,7 @@ OUTPUT_MIN = -2048
 # register ring
 NODE = 1
 IDENT_BASE = 0xDE00
-REVISION_LEVEL = 1      # IDENT bits [7:4], 1 from release 2.1
+REVISION_LEVEL = 2      # IDENT bits [7:4], 2 from revision C
 ADDRESS_IDENT = 0x00
 ADDRESS_REF_LO = 0x01
 ADDRESS_REF_HI = 0x02

@@ -291,9 +291,9 @@ def check_ring(node):
     expect(node.process(ring_packet(0, 0x02, 0))[1] == 0x7, "REF_HI read")
 
     # read-only and reset values
-    expect(node.process(ring_packet(0, 0x00, 0x1111)) == [0x0100, 0xDE10 + model.NUM_BANDS], "IDENT")
+    expect(node.process(ring_packet(0, 0x00, 0x1111)) == [0x0100, 0xDE20 + model.NUM_BANDS], "IDENT")
     node.process(ring_packet(1, 0x00, 0x1111))
-    expect(node.read(0x00) == 0xDE10 + model.NUM_BANDS, "IDENT written")
+    expect(node.read(0x00) == 0xDE20 + model.NUM_BANDS, "IDENT written")
     expect(node.read(0x13 + 8 * (model.NUM_BANDS - 1)) == 34953, "GAIN reset")
     node.set_counts(1, underflow=3, saturation=0x10004, traj_error=5)
     expect([node.read(0x14 + 8 + offset) for offset in range(3)] == [3, 0xFFFF, 5], "counts")
@@ -479,7 +479,7 @@ class ModelChecks(unittest.TestCase):
         node = model.RingNode(num_bands=3)
         node.process(ring_packet(1, 0x13, 7) + ring_packet(0, 0x00, 0))
         self.assertEqual(node.gain[0], 7)
-        self.assertEqual(node.process(ring_packet(0, 0x00, 0))[1], 0xDE13)
+        self.assertEqual(node.process(ring_packet(0, 0x00, 0))[1], 0xDE23)
         node.transfer(0x0113)
         node.reset()
         self.assertEqual(node.process(ring_packet(0, 0x13, 0))[1], 34953)

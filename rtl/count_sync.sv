@@ -3,7 +3,6 @@ module count_sync #(
   parameter int WIDTH = 1
 ) (
   input  logic             source_clk,
-  input  logic             source_rst_n,
   input  logic             scan_en,
   input  logic [WIDTH-1:0] source_data,
   input  logic             dest_clk,
@@ -16,15 +15,25 @@ module count_sync #(
   logic acknowledge_synced;
 
   // SOURCE SIDE
+  // Only the synchronised destination reset clears this side. A source reset clears the counts and leaves the
+  // handshake running, so the copy follows the cleared counts and no transfer in flight is lost or torn.
+  logic             clear_n;
   logic             start;
   logic             held_clk;
   logic [WIDTH-1:0] held_data;
 
+  sync_bits clear_sync (
+    .clk   (source_clk),
+    .rst_n (1'b1),
+    .d     (dest_rst_n),
+    .q     (clear_n)
+  );
+
   // A new snapshot is taken as soon as the previous one has been acknowledged.
   assign start = request == acknowledge_synced;
 
-  always_ff @(posedge source_clk or negedge source_rst_n) begin
-    if (!source_rst_n) begin
+  always_ff @(posedge source_clk) begin
+    if (!clear_n) begin
       request <= 1'b0;
     end else if (start) begin
       request <= !request;
@@ -38,14 +47,14 @@ module count_sync #(
     .gated_clk   (held_clk)
   );
 
-  // Kept through a source reset so that a transfer in flight still reads a stable value.
+  // loaded only while no transfer is in flight
   always_ff @(posedge held_clk) begin
     held_data <= source_data;
   end
 
   sync_bits acknowledge_sync (
     .clk   (source_clk),
-    .rst_n (source_rst_n),
+    .rst_n (1'b1),
     .d     (acknowledge),
     .q     (acknowledge_synced)
   );

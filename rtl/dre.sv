@@ -99,7 +99,6 @@ module dre #(
     .clk_ring         (clk_ring),
     .ring_rst_n       (ring_rst_n),
     .clk_smp          (clk_smp),
-    .smp_rst_n        (smp_rst_n),
     .clk_mem          (clk_mem),
     .scan_en          (scan_en),
     .ring_in_data     (ring_in_data),

@@ -5,7 +5,6 @@ module ring_node #(
   input  logic                    clk_ring,
   input  logic                    ring_rst_n,
   input  logic                    clk_smp,
-  input  logic                    smp_rst_n,
   input  logic                    clk_mem,
   input  logic                    scan_en,
   input  logic [15:0]             ring_in_data,
@@ -23,7 +22,7 @@ module ring_node #(
 );
 
   localparam int NODE = 1;
-  localparam int REVISION_LEVEL = 1;           // rises with every change that software can see
+  localparam int REVISION_LEVEL = 2;           // rises with every change that software can see
   localparam logic [15:0] IDENT = 16'hDE00 + 16'(16 * REVISION_LEVEL) + 16'(NUM_BANDS);
   localparam logic [15:0] GAIN_RESET = 16'd34953;
 
@@ -172,7 +171,6 @@ module ring_node #(
     .WIDTH (48 * NUM_BANDS)
   ) count_crossing (
     .source_clk   (clk_smp),
-    .source_rst_n (smp_rst_n),
     .scan_en      (scan_en),
     .source_data  ({traj_error_count, saturation_count, underflow_count}),
     .dest_clk     (clk_ring),

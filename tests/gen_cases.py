@@ -904,6 +904,8 @@ def write_sources():
 # RUNS
 REF = 1000
 EPOCH = 720         # first epoch of a run set up by standard_setup
+COUNT_RESETS = 24   # smp resets with count reads inside them, falling 150 cycles after an epoch and later
+COUNT_RESET_STEP = 7
 
 
 def standard_setup(case, bands, ref=REF, at=SETUP):
@@ -1147,7 +1149,30 @@ def resets():
         case.epoch(first)
         case.write(first + 200, CTRL(1), 0)
         cycle = first + 200 + LAND + 20
-    case.end(cycle)
+
+    # Count reads inside smp resets that outlast the count copy's age bound. Each stream stops at word 8 and the
+    # read points stand 100 samples in, so every sample underflows, and band 0's rate also runs into its limit.
+    # The resets fall at points spread over the copy's refresh, and every count must read 0 before they end.
+    cycle += 100
+    case.write(cycle, CTRL(1), 1)
+    for band in range(model.NUM_BANDS):
+        case.stream(cycle, band, STREAM_LIMIT, 8)
+    case.reset(cycle + LAND, SMP, 1)
+    counts = [reader(band) for reader in (UNDERFLOW, SATURATION, TRAJ_ERROR) for band in range(model.NUM_BANDS)]
+    width = LAND + (len(counts) + 2) * RING_STEP
+    start = cycle + LAND + 1 + READY + 40
+    for round_index in range(COUNT_RESETS):
+        case.mark(start - 21, f"count{round_index}")
+        for band in range(model.NUM_BANDS):
+            rate, accel = (rate_word(0.9999), accel_word(1e-6)) if band == 0 else (0, 0)
+            case.load(start - 20 + 4 * band, band, delay_word(REF - 98.0), rate, accel)
+        case.epoch(start)
+        fall = start + 150 + COUNT_RESET_STEP * round_index
+        case.reset(fall, SMP, width)
+        for index, address in enumerate(counts):
+            case.read(fall + LAND + index * RING_STEP, address)
+        start = fall + width + READY + 40
+    case.end(start)
     return case
 
 
