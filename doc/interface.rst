@@ -162,12 +162,13 @@ is word 0.
 
 The reader publishes its tail, the oldest word its window still needs, but never
 a tail beyond the written count that it has seen, so the tail may name the
-first word not yet written. On every sample of a session after its first epoch,
-underflows included, the tail moves one word toward the oldest word of the
-current window while it is below both that word and the written count seen. It
-never moves back. A stream that stops therefore holds the tail at the written
-count, however far the read point runs on, and the reader's underflow test
-(see Validity and underflow) uses that tail when the stream resumes.
+first word not yet written. On every sample of a session from sample 0 of its
+first epoch on, underflows included, the tail moves one word toward the oldest
+word of the current window while it is below both that word and the written
+count seen. It never moves back. A stream that stops therefore holds the tail
+at the written count, however far the read point runs on, and the reader's
+underflow test (see Validity and underflow) uses that tail when the stream
+resumes.
 
 Trajectory
 ----------
@@ -301,7 +302,9 @@ Output sample k of a band is valid when all of these hold:
 A sample that fails one of the first two conditions is zero and invalid, and is
 not counted, whatever the last two give. A sample that meets the first two and
 fails one of the last two is an underflow: it is output as zero with
-``dac_valid`` low, and adds one to the band's underflow count.
+``dac_valid`` low, and adds one to the band's underflow count. Sample k of
+epoch E is tested against the written count and the tail, and moves the tail,
+at clk_smp edge E + 3 + k, and its underflow is counted at edge E + 4 + k.
 Each bank of the band reads only a word that the window needs and that the
 writer has published, so a bank's ``B_MEN`` is low when its word is not needed,
 in underflow, in reset and while the band is disabled.
@@ -456,24 +459,29 @@ A band's session joins its writer (clk_mem) and reader (clk_smp). A session
 starts when the band is enabled and both sides have confirmed cleared word
 counts. Either side ends it on its own reset, when the band is disabled, or on a
 trajectory error, and the other side then ends it too. A new session then starts
-by itself.
+by itself. A trajectory error at epoch E ends the session in clk_smp at edge
+E + 3.
 
 - ``pb_ready`` is low from shortly after the session ends until the new
-  session runs. The first word accepted in the new session is word 0 of the
+  session runs. ``pb_ready`` is high no later than the new session runs in
+  clk_smp. The first word accepted in the new session is word 0 of the
   stream.
-- ``dac_valid`` is low from shortly after the session ends until the output of
-  the new session's first epoch.
+- ``dac_valid`` is low from the edge after the one at which the session ends
+  in clk_smp or a disable is in force there, and samples still in the
+  pipeline are dropped. It stays low until the output of the new session's
+  first epoch.
 - A reset pulse of any width, on either domain, ends the session on both.
 
 Crossing times gives both delays and the time a new session takes to start.
 
 A playback source restarts its stream after it has seen ``pb_ready`` low
 following a reset, a disable or a trajectory error. A word offered during that
-time may be accepted into the ending session and is then discarded. After a
-disable, only a low that comes once the disable has reached clk_mem counts,
-because a low before it can be the buffer's room. The source must therefore
-wait for the time that Crossing times gives for a disable before it takes
-``pb_ready`` low as the session's end.
+time may be accepted into the ending session and is then discarded. Only a
+low that comes once the end has reached clk_mem counts, because a low before it
+can be the buffer's room: after a disable, once the time that Crossing times
+gives for it has passed; after a trajectory error, ``rst_smp_n`` or
+``rst_ring_n``, 12 clk_mem cycles after the end in clk_smp or the fall of
+``rst_ring_n``.
 
 Reset of one domain alone
 -------------------------
@@ -604,8 +612,9 @@ nodes pass unchanged.
      - trajectory-error count
 
 B is the band, 0 to ``NUM_BANDS`` - 1. A read of any other address returns 0,
-and a write to it or to a read-only register is ignored. A read of a LO half
-returns the value written to it, committed or not.
+and a write to it or to a read-only register is ignored. Bits that the table
+does not name are ignored on a write and read 0. A read of a LO half returns
+the value written to it, committed or not.
 
 IDENT holds B in bits ``[3:0]`` and the revision level L in bits ``[7:4]``. L
 rises with every change that software can see and never goes down, on a later
@@ -622,7 +631,8 @@ Crossing times bounds. The refresh goes on while ``rst_smp_n`` is asserted, so
 a read during that reset returns the cleared counts once the bound has passed.
 Up to L = 1 a ``rst_smp_n`` could stop the refresh for its whole length, and
 reads then returned the counts from before the reset until one refresh after
-it ended. A ``rst_ring_n`` clears the copy until its next refresh.
+it ended. A ``rst_ring_n`` clears the copy until its next refresh, at most 256
+cycles (287 at 6.982 ns) after ``rst_ring_n`` rises.
 
 Constants
 ---------
@@ -632,8 +642,9 @@ to clk_smp and clk_mem. The enable takes effect in each domain as it arrives.
 REF, RATIO and GAIN take effect at the first epoch after they arrive in clk_smp,
 so a ratio never applies half old and half new, and the carrier phase does not
 step between epochs. A constant that the node takes early enough before an
-epoch (see Crossing times) applies at that epoch. One taken later may apply at
-that epoch or the next.
+epoch (see Crossing times) applies at that epoch. One taken later applies at
+the first epoch after it arrives in clk_smp, at most 256 cycles (287 at
+6.982 ns) after the node takes it.
 
 Crossing times
 --------------
@@ -652,13 +663,13 @@ grades. A bench must take its allowances from the periods that it runs at.
      - Counted from
      - 7.820 ns
      - 6.982 ns
-   * - a word is in the written count that the reader uses (Validity and
-       underflow)
+   * - a word is in the written count against which a sample is tested at
+       edge E + 3 + k (Validity and underflow)
      - the last clk_smp edge before the clk_mem edge that takes the word
      - edges 5 to 7
      - edges 5 to 7
    * - ``pb_ready`` follows a move of the published tail (buffer room)
-     - the clk_smp edge at which the tail moves
+     - the edge E + 3 + k at which sample k moves the tail
      - at most 8 cycles
      - at most 9 cycles
    * - an enable is in force in clk_smp
@@ -675,7 +686,7 @@ grades. A bench must take its allowances from the periods that it runs at.
      - 287 cycles before
    * - a new session runs in clk_smp
      - the later of the enable's arrival and the old session's end on both
-       sides
+       sides (the enable's arrival in clk_smp; after a reset, its release)
      - at most 49 cycles
      - at most 53 cycles
    * - ``pb_ready`` is low after a session ends in clk_smp or by ``rst_ring_n``
@@ -696,10 +707,12 @@ grades. A bench must take its allowances from the periods that it runs at.
      - at most 287 cycles
 
 The writer's rest of 24 clk_mem cycles after every session is part of the
-session start. It also keeps ``pb_ready`` low for at least that long after a
-session ends, so a source that waits for a disable as given above still sees
-the low. The count copy is refreshed far more often than its bound asks, at
-most 359 ns (46 cycles) and 355 ns (51 cycles) behind the counts.
+session start. The rest follows every session that ran in clk_mem, and
+``rst_mem_n``. A reset or disable while no session runs ends nothing. The rest
+also keeps ``pb_ready`` low for at least that long after a session ends, so a
+source that waits for a disable as given above still sees the low. The count
+copy is refreshed far more often than its bound asks, at most 359 ns (46
+cycles) and 355 ns (51 cycles) behind the counts.
 
 The guard figures (1504, 32 and 24 words) are counted in words and hold at
 both grades. The tail moves at most one word a clk_smp cycle, and the writer
