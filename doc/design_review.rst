@@ -365,3 +365,70 @@ closure is a later job, so several rows name a run that is still to be made.
        0xDE23, and the run lists every difference from release 2.1's vectors.
        ``make check-model`` compares both grades' vectors with the
        generator's output
+
+Count copy review
+-----------------
+
+The count crossing's reset changed in revision C (run 23), so the plan's
+paragraph on the ring crossings and the specification's sections on resets,
+the register ring, constants and crossing times were read by one reader who
+had only the requirements, the plan and the specification, working each reset
+alone and overlapped, short and long, at each point of a handshake round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R35. The plan's speed-grade section gave revision C release 2.1's
+       function and a register-for-register proof against release 2.1's RTL,
+       while the specification gives revision C IDENT 0xDE23 and a count copy
+       that reads 0 inside a long clk_smp reset. Built as the plan said, the
+       head would read 0xDE13 and the old counts; with the change, the stated
+       proof would fail at IDENT and the count handshake.
+     - serious
+     - the plan lists the change under RTL freeze and in the speed-grade
+       section, and the proof applies the change as a patch to release
+       2.1's RTL first
+     - run 23: RTL proof against release 2.1's RTL with
+       ``tests/cases/count_crossing.patch``; ``resets`` (24 count reads
+       inside long clk_smp resets) and ``ring`` (IDENT 0xDE23)
+   * - R36. The counts clear asynchronously when ``rst_smp_n`` falls, and the
+       snapshot register, which that reset no longer touches, can load them
+       at that very edge. SATURATION at 65,535 and a fall 0.1 ns before a
+       load edge can leave a mix such as 3,855 in the copy for one refresh, a
+       value that is neither old nor new.
+     - minor
+     - not fixed. The proposed fix, a reload three edges after each fall of a
+       synchronised ``rst_smp_n``, lengthens every round and adds control
+       that no simulation without delays can reach. The value lasts one
+       refresh (46 cycles, 51 at 6.982 ns) after a reset that clears the
+       counts, and the specification now states that window
+     - none; listed open in run 23
+   * - R37. The order table promised that a reset of one domain during a
+       ring transfer completes it and leaves the ring registers unchanged.
+       A ``rst_ring_n`` between a GAIN command and its data word drops the
+       write and returns GAIN to 34,953, as the reset table requires.
+     - minor
+     - the row is split: ``rst_smp_n`` and ``rst_mem_n`` let packets and
+       transfers complete, and ``rst_ring_n`` loses them and resets the
+       registers and copies
+     - ``resets`` (ring resets of one and eight cycles and inside a packet,
+       with reads of CTRL, GAIN and IDENT after each)
+
+Checked and holding, as the reader worked them: a one-cycle ``rst_ring_n``
+reaches both synchronised clears (at least five clk_smp and four clk_mem
+samples); a long ring reset with a request in flight, an acknowledge in flight
+or the handshake idle leaves both sides at 0 together; the first request after
+a ring reset waits at a synchroniser held at 0; the count copy after a ring
+reset is refreshed within about 280 ns, inside 256 and 287 cycles; the
+constants' clear acts by the fourth edge against the six that the
+specification gives; the steady age of 359 ns and 355 ns, and 256 and 287
+cycles as 2 us rounded up; a long clk_smp reset (the copy reads 0 within
+359 ns); a one-cycle clk_smp reset (the old count readable for up to 359 ns,
+within the bound); a clk_mem reset during a constants round; overlapping clk_smp
+and ring resets in either order; a constant written one clk_ring cycle before a
+ring reset; power-up with every reset asserted; and IDENT after any reset.

@@ -629,10 +629,14 @@ underflow of more than 65,535 samples (512.5 us at 127.875 MHz) reads as its
 remainder. The ring reads a copy that is refreshed continuously, and whose age
 Crossing times bounds. The refresh goes on while ``rst_smp_n`` is asserted, so
 a read during that reset returns the cleared counts once the bound has passed.
-Up to L = 1 a ``rst_smp_n`` could stop the refresh for its whole length, and
-reads then returned the counts from before the reset until one refresh after
-it ended. A ``rst_ring_n`` clears the copy until its next refresh, at most 256
-cycles (287 at 6.982 ns) after ``rst_ring_n`` rises.
+Because the reset is asserted asynchronously, a snapshot taken at the edge at
+which it reaches the counts can hold some bits from before the reset and some
+cleared, and a read within one refresh of the fall, at most 46 cycles (51 at
+6.982 ns), may return such a value. Up to L = 1 a ``rst_smp_n`` could stop the
+refresh for its whole length, and reads then returned the counts from before
+the reset until one refresh after it ended. A ``rst_ring_n`` clears the copy
+until its next refresh, at most 256 cycles (287 at 6.982 ns) after
+``rst_ring_n`` rises.
 
 Constants
 ---------
@@ -754,8 +758,14 @@ Order where requests meet
      - the read returns the copy, old or new; the order is free
    * - band disable and epoch together
      - the disable wins; the band outputs nothing valid
-   * - reset of one domain during a ring transfer
-     - the transfer completes or is repeated; ring registers are unchanged
+   * - ``rst_smp_n`` or ``rst_mem_n`` during a ring packet or a transfer of
+       constants or counts
+     - the packet and the transfer complete; ring registers and the
+       constants' copies are unchanged
+   * - ``rst_ring_n`` during a ring packet or a transfer
+     - the packet and the transfer are lost; ring registers and the
+       constants' copies return to their reset values, and the count copy
+       reads 0 until its next refresh
 
 Pass-through
 ------------

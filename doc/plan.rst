@@ -134,10 +134,12 @@ The two SRAM ports never meet on one address: a bank reads only a published word
 that the window needs, and the writer never writes within the guard.
 
 Constants cross from clk_ring to clk_smp and clk_mem, and the counts from clk_smp
-to clk_ring, through toggle handshakes with held data. The ring reset reaches the
-constants' copies in the other domains as a synchronous clear, after a two-flop
-synchroniser in each, so it never clears a register asynchronously to the clock
-that the register runs on.
+to clk_ring, through toggle handshakes with held data. The ring reset alone
+clears these handshakes. It reaches the constants' copies and the clk_smp side
+of the count handshake as a synchronous clear, after a two-flop synchroniser in
+each domain, so it never clears a register asynchronously to the clock that the
+register runs on. A clk_smp reset clears the counts and leaves the count
+handshake running, so the copy follows the cleared counts.
 
 Clocks and modes
 ----------------
@@ -529,6 +531,13 @@ bench. Revision B's RTL was proved equal to release 1.1's RTL with ECO 1's
 patch applied (``runs/rtl-proof.rst``). Nothing else in the RTL changed, and the
 outline, pins and macro places stay those of release 1.2.
 
+Revision C changes the RTL for one more fault that a bench case shows. A long
+clk_smp reset could stop the refresh of the ring's copy of the counts, so reads
+inside the reset returned the counts from before it (run 23). Only the ring
+reset now clears the count handshake, and the revision level rises to 2
+(IDENT 0xDE23). Revision C's RTL is proved equal to release 2.1's RTL with that
+change applied as a patch (``tests/cases/count_crossing.patch``).
+
 
 Speed grade 140
 ---------------
@@ -536,7 +545,7 @@ Speed grade 140
 Revision C is closed with clk_smp at 6.982 ns (143.22 MHz, 140 x 1.023 MHz)
 and signed off on one layout at both grades. It keeps revision B's outline,
 pins, macro places, clocks, modes, scan and spare cells, and release 2.1's
-function. clk_mem and clk_ring keep their periods, port delays keep their
+function with the count copy's fix above. clk_mem and clk_ring keep their periods, port delays keep their
 values in ns, and the crossings with clk_smp are bounded at 6.982 ns
 (``constraints/func_g140.sdc``). Latency stays 22 cycles and no stage is
 added, so every change below stays inside the present pipeline stages.
@@ -703,7 +712,8 @@ the gate shares. A second gate in series, enabled by ``!strobe_previous``, would
 hold the copies without the 468 multiplexers (8,490 um2), at the cost of two
 gates in the copies' clock path. We take the multiplexers unless the area is
 needed. The copies pair register for register with release 2.1's, so the
-comparison of revision C's RTL with release 2.1's proves the change.
+comparison of revision C's RTL with release 2.1's, count copy's patch applied,
+proves the change.
 
 Area
 ~~~~
