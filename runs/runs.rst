@@ -192,3 +192,11 @@ the clock that binds. Area is the standard-cell area without the SRAMs.
      - not run
      - not run
      - 2.077 (release 2.1's)
+   * - `23 <23-count-copy-reset.rst>`_ count copy through a clk_smp reset, head laid out again at 127.875 MHz
+     - GDS, hand-off, own checks, whole sign-off of both grades
+     - +0.423 (sign-off); -0.415 at 6.982 (sign-off)
+     - 0.0; -1.716 at 6.982
+     - +0.057 (func and shift, fast, sign-off)
+     - 1 Metal5 edge by one track
+     - 0 (router and KLayout)
+     - 2.071
