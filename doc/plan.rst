@@ -429,8 +429,9 @@ Metal fix 1: release 2.1
 ------------------------
 
 This section describes release 2.1 as built at its commit ``20ab2b1``, where
-its stage, patch and checks live. From commit ``eb00e31`` the head carries the
-change in its sources, and the stage has left the head (run 20).
+its stage, patch and checks run. From commit ``eb00e31`` the head carries the
+change in its sources (run 20), and keeps the stage's files, as they are at
+``20ab2b1``, under ``eco/release-2.1/``, where neither make nor CI uses them.
 
 Release 2.1 changes two things that software can see (interface
 specification, sections Trajectory and Register ring): an epoch is the rising
